@@ -83,8 +83,10 @@ export HOLD_SLACK_MARGIN = 15
 # Setup repair works on the worst tenth of the violating endpoints: the worst paths lie in the store check's lookup
 # and the clock-gate enables, whose fix is in the RTL, and repairing every endpoint took over 30 minutes a stage.
 export TNS_END_PERCENT = 10
+export CTS_REPAIR_ITERATIONS = 400
 
 # routing
+export GRT_REPAIR_ITERATIONS = 200
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_finish.tcl
 export GLOBAL_ROUTE_SLACK_TCL = $(wildcard $(FLOW_SCRIPTS)/global_route_slack.tcl)

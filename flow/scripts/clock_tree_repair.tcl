@@ -122,7 +122,9 @@ report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 source $::env(TECH_DIR)/margins.tcl
 set ::env(SETUP_SLACK_MARGIN) $setup_margin(cts)
-repair_timing_helper
+# Setup repair is bounded: past a few hundred moves it spends minutes a move on the total slack and no longer moves
+# the worst endpoint, and the remaining paths are left to the next stages and to the reports.
+repair_timing_helper -max_iterations $::env(CTS_REPAIR_ITERATIONS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
