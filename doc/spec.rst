@@ -335,6 +335,12 @@ capture edge and no synchroniser is needed. The tree runs from the ``clk`` pin t
 registers of both domains are balanced as one tree. Hold at the shared edges is therefore met by the tree and by
 ordinary hold repair.
 
+Synthesis gives each shared register enable one clock gate. Before the tree is built, the flow splits every gate
+except the divider's by location, so that no copy drives more than 16 registers, places each copy at the centre of its
+registers and builds trees only on ``clk`` and ``reg_clk``. Each copy then drives its registers directly, and its clock
+pin sees the clock one gate delay, about 40 ps, before them. With a tree below each gate the difference was 90 to 130
+ps, and the enables lost it.
+
 The macros' clock pins hang on the register tree rather than on a tree of their own, so that their arrivals match the
 registers around them and the hold buffers on their inputs stay few.
 

@@ -7,3 +7,8 @@ place-fixes,89f69d9,8,detailed placement,,78579,48.9,-11.8,-836,,,,04_placement_
 grt-scratch,f9ccf89,8,global route without repair,68417,,51.0,-217.8,-54720,-197.2,0,,05_clock_tree_global_route.rst
 place-stitched,f9ccf89,8,detailed placement,68417,78588,48.9,-19.7,-2434,-10.7,,,05_clock_tree_global_route.rst
 icg-attempt-1,bb7d18d (branch),8,tree without repair,68188,78757,,-166.7,-56444,,,,06_clock_gate_enables.rst
+pass-place,0a58ec1,8,detailed placement,68417,,49,-15.8,-1394,,,,07_split_clock_gates.rst
+split-tree-scratch,0a58ec1,8,tree without repair,68417,79699,50,-244.9,-97332,,,,07_split_clock_gates.rst
+pass-tree,a6a6821,8,tree with bounded repair,68417,93734,53.06,-17.6,-281,-128.1,,,07_split_clock_gates.rst
+pass-grt,a6a6821,8,global route with setup repair,68417,,,3.9,0,-122.1,0,,07_split_clock_gates.rst
+ungated-tree,e2d3739 (branch),8,tree with bounded repair,74240,,,-3.8,,,,,08_port_registers_divider.rst

@@ -12,58 +12,60 @@ one flat level in ASAP7 at 940 ps (1.064 GHz) at the slow corner, with 12 SRAM m
 The picture is the placed design of commit f9ccf89, with its scan chains stitched: the reorder banks as two columns in
 the south-west, the shadow-tag banks as two stacked pairs in the east.
 
-**Status: not signed off.** The design is placed and its clock tree is being repaired; it has not been routed
-through to GDS, and no full sign-off run has been made. The RTL is frozen at commit 89f69d9 (see below).
+**Status: not signed off.** The first `make signoff` run from an empty build, at commit a6a6821, has built the clock
+tree, repaired it and routed globally. It was in detailed routing when this was written, so there is no GDS, no
+hand-off view and no full sign-off run yet. The RTL is frozen at commit 89f69d9 (see below).
 
 ## Targets and results
 
-Figures come from the run named in each row. "CI" is `bash .ci/run` on a clean clone of commit e7ed1fb, which ran
-`signoff run --only lock,design,bench,coverage,mutants`, the flow to detailed placement with its checks, and
-`signoff run --early` on the placed database ("3 passed, 0 failed"). "place" is the placement of the `make signoff`
-run at commit f9ccf89 (run record `runs/05_clock_tree_global_route.rst`).
+Figures come from the run named in each row. "pass" is that `make signoff` run at commit a6a6821 (the placement and
+tree of commit 0a58ec1 and e2d3739 are the same stages with the same inputs), read from its stage reports; run record
+`runs/07_split_clock_gates.rst` gives the paths. "CI" is `bash .ci/run` on a clean clone of commit e7ed1fb ("3
+passed, 0 failed").
 
 | target | limit | result | run | state |
 |---|---|---|---|---|
-| core clock, SS 0.63 V 100 C, after placement | 940 ps, WNS no worse than -47 ps | -19.7 ps, TNS -2,434 ps, ideal clocks | place | met |
-| core clock, SS, after the clock tree | WNS 0 at sign-off | -178.7 ps before repair, -37.3 ps during repair | `make signoff`, clock tree stage | open |
+| core clock, SS 0.63 V 100 C, after placement | 940 ps, WNS no worse than -47 ps | -15.8 ps, TNS -1,394 ps, ideal clocks | pass | met |
+| core clock, SS, after the clock tree | WNS 0 at sign-off | -17.6 ps after the tree's repair; +3.9 ps at global route against the flow's 15 ps margin | pass | met at global route, extraction not yet run |
+| hold after the tree | 0 at SS and FF | -122.1 ps at SS, -219.9 ps at FF at global route, mostly into `reg_clk` | pass | open |
 | `stride_load_cycles` | at most 64 | 64 | CI | met |
 | `request_latency` | at most 7 cycles | 6 | CI | met |
 | `return_latency` | at most 7 cycles | 6 (6 with three waiters, R10) | CI | met |
 | store rate at the review's strides | four elements a cycle | 4.00 at all five | CI | met |
-| placed cells | about 50,000 | 78,588 instances, 68,417 synthesised | place | open |
+| placed cells | about 50,000 | 93,734 instances after the tree (14,001 hold buffers, 7,926 taps), 68,417 synthesised | pass | open |
 | `MERGE_DEPTH` | 8 to 24, nearest 50,000 cells | 8 | `runs/01_merge_depth.rst` | set |
-| utilisation | 53% after clock tree and hold repair | 48.9% at placement, 50.75% after the tree before repair | place, `make check-clock-tree` | not yet measurable |
-| clock skew at SS | none stated | clk 126.6 ps, reg_clk 5.1 ps, before repair | `make check-clock-tree` on the scratch tree | measured |
-| global-route overflow | none | 0, 29.6% usage | scratch global route (`runs/05_clock_tree_global_route.rst`) | met, without repair |
+| utilisation | 53% after clock tree and hold repair | 53.06% (19,997 um2 on the 158.436 x 237.870 um core) | pass | met |
+| global-route overflow | none | 0, 29.75% usage, 1,019 mm | pass | met |
 | coverage (lines, branches) | 90% | 99.8%, 99.2% | CI | met |
 | mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 | CI | met |
-| Vt mix | SLVT at most 32% | 0% SLVT at placement | `make check-vt-mix` on the placed database | met at placement |
+| Vt mix | SLVT at most 32% | 0% SLVT at placement | `make check-vt-mix` on the placed database of f9ccf89 | met at placement |
 | four-state reset simulation | no control output unknown | 23 bits known for 600 cycles | `make check-reset` | met |
 | scan shift simulation | every chain | 8 chains of 1,497 to 1,498 flops flushed and captured | `make scan-shift` on the placed database of f9ccf89 | met at placement |
-| IR drop, RC correlation, stage margins, DRC, LVS, extracted timing | the specification's | not run | | open |
+| clock skew and insertion delay, IR drop, RC correlation, stage margins, DRC, LVS, extracted timing | the specification's | not yet run on this pass | | open |
 
 ## RTL freeze
 
 The RTL is frozen at commit 89f69d9. From here on an RTL change needs a reason from a report, a review or a failing
-test, named in its commit message. The measured area A (cells, taps and macros after the clock tree and hold repair)
-and the outline that 53% gives are not yet known, because the first clock-tree repair had not ended when this was
-written. The outline stays at 158.436 x 237.870 um until then. The tree before repair gave 19,303 um2, which would
-give a core of 155.8 x 233.7 um. Hold buffers will raise A, so the outline is expected to shrink by less than 2%.
+test, named in its commit message. The area A measured after the clock tree and hold repair of the pass is 19,997 um2
+(cells, taps and macros). The outline that 53% gives is a core of 158.598 x 237.870 um (2,937 sites by 881 rows). The
+core in use, 158.436 x 237.870 um, is three sites narrower and gives 53.06%, so it stays.
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the two protocol models (`make model`), the RTL of every unit at full size with
 the second review's five cases settled, the self-checking bench with twelve runs and a named case for each review
 finding and each model counterexample, mutants and coverage in CI, the technology set-up, constraints for both modes,
-the flow through detailed placement with its floorplan, macro, pin, grid and scan stitching scripts, the floorplan
-and scan check, the scan shift simulation, the four-state reset simulation and the scripts for the Vt mix, RC
-correlation, stage margins and the clock tree.
+the flow through global routing with its floorplan, macro, pin, grid, scan stitching and clock-gate splitting scripts,
+the floorplan and scan check, the scan shift simulation, the four-state reset simulation and the scripts for the Vt
+mix, RC correlation, stage margins and the clock tree. Setup after the clock tree, open since the first tree, now
+closes at global route: the clock gates are split by location so that each drives its registers directly (run
+record 07).
 
-Open, in `signoff/pending`: setup after the clock tree (the clock-gate enables of the merge table, address generator
-and memory issue unit), the cell count (78,588 against about 50,000), the locked cell figure, which states twice the
-requirement, and the first full `make signoff` pass, which has not yet gone through routing, GDS and the sign-off
-run. The stitching fix of commit e7ed1fb, which keeps the power-on synchroniser's first stage ahead of its second
-stage, is not in the f9ccf89 databases.
+Open, in `signoff/pending`: hold after the tree; the cell count (93,734 against about 50,000); the locked cell
+figure, which states twice the requirement; and the first full pass, which has not yet gone through detailed routing,
+GDS, the views and the sign-off run. Run record 08 measured a third attempt on the tree (ungated port registers and
+the divider's gate moved up the tree) that was not merged; its divider step is the first fix for the hold into
+`reg_clk`.
 
 ## Using it
 
