@@ -339,7 +339,10 @@ Synthesis gives each shared register enable one clock gate. Before the tree is b
 except the divider's by location, so that no copy drives more than 16 registers, places each copy at the centre of its
 registers and builds trees only on ``clk`` and ``reg_clk``. Each copy then drives its registers directly, and its clock
 pin sees the clock one gate delay, about 40 ps, before them. With a tree below each gate the difference was 90 to 130
-ps, and the enables lost it.
+ps, and the enables lost it. The tree builder hangs the divider's gate on a leaf of the ``clk`` tree, which puts the
+``reg_clk`` registers more than 100 ps after the ``clk`` registers. Once the tree is built, the flow moves the gate's
+clock pin up to the ``clk`` tree net whose arrival, plus the delay below the gate, comes nearest the mean arrival of the
+``clk`` registers.
 
 The macros' clock pins hang on the register tree rather than on a tree of their own, so that their arrivals match the
 registers around them and the hold buffers on their inputs stay few.

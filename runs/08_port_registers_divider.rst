@@ -51,19 +51,40 @@ Results
      - 10,600
    * - area added by hold repair
      - 5.4%, then stopped (RSZ-0064)
-     - 7.0% and still adding when this was written
+     - 7.1%, then stopped (RSZ-0064)
+   * - hold WNS / TNS after the tree's repair, SS
+     - -128.1 / -15,745 ps
+     - -51.6 / -3,769 ps
+   * - hold WNS / TNS after the tree's repair, FF
+     - -222.5 / -41,897 ps
+     - -146.3 / -23,419 ps
+   * - instances and area after the tree
+     - 93,734, 19,997 um2
+     - 104,191, 20,896 um2
 
-Setup after the tree improved by 14 ps, from a placement that was 21 ps worse. The multiplexers cost 5,823 cells,
-against a cell count that is already over its plan, and hold repair grew rather than shrank. The worst hold misses were
-again into ``reg_clk`` at the fast corner (-146.4 ps on ``u_cfg_reset_sync/stage1``'s scan input), which is the third
-cause and untouched here.
+Setup after the tree improved by 14 ps, from a placement that was 21 ps worse, and hold after repair by 77 ps at SS
+and 76 ps at FF. The multiplexers cost 5,823 cells, against a cell count that is already over its plan, and the build
+ended with 10,457 more instances and 899 um2 more area, most of it repair buffers. The worst hold misses were again
+into ``reg_clk`` at the fast corner (-146.4 ps on ``u_cfg_reset_sync/stage1``'s scan input), which is the third cause
+and untouched here. The two changes were not run apart, so the share of each in the hold gain is not known; the
+``reg_clk`` paths that lead the hold list are the ones the divider step moves.
+
+The divider step was then tried alone, in a scratch session on the repaired tree of the pass (its ``4_1_cts.odb``,
+placement parasitics, both corners loaded). Moving the gate from ``clknet_leaf_21_clk`` to ``clknet_2_2_0_clk`` took
+the ``reg_clk`` registers from 474.2 to 368.6 ps against 350.4 ps for ``clk``, and::
+
+    before  slow setup -15.1 ps  hold -116.7 ps (TNS -4,701)   fast hold -217.6 ps (TNS -24,716)
+    after   slow setup -15.1 ps  hold  -33.4 ps (TNS -5,298)   fast hold -112.1 ps (TNS -22,620)
+
+The worst hold paths at SS are then ``clk`` paths into ``u_ingress``, and the worst ``reg_clk`` one is -11.2 ps.
 
 Verdict
 -------
 
-Each change helps setup, but neither pays for its cells or its hold buffers on this evidence, and the sample is one
-placement. The divider step is kept for the next pass on its own, since it costs no cells and corrects a tree fault;
-the ungated port registers are not taken. With the second attempt (record 07) setup reaches +3.9 ps at global route;
+Together the changes help setup and hold, but the ungated port registers cost more cells than the block can spare,
+and the sample is one placement. The divider step is kept for the next pass on its own, since it costs no cells and
+corrects a tree fault. It is in ``clock_tree_repair.tcl`` from the commit after the pass's, with buffers that the move
+leaves without a load taken out. The ungated port registers are not taken. With the second attempt (record 07) setup reaches +3.9 ps at global route;
 whether it holds after extraction is for the full pass to show.
 
 Not checked here

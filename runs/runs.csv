@@ -11,4 +11,4 @@ pass-place,0a58ec1,8,detailed placement,68417,,49,-15.8,-1394,,,,07_split_clock_
 split-tree-scratch,0a58ec1,8,tree without repair,68417,79699,50,-244.9,-97332,,,,07_split_clock_gates.rst
 pass-tree,a6a6821,8,tree with bounded repair,68417,93734,53.06,-17.6,-281,-128.1,,,07_split_clock_gates.rst
 pass-grt,a6a6821,8,global route with setup repair,68417,,,3.9,0,-122.1,0,,07_split_clock_gates.rst
-ungated-tree,e2d3739 (branch),8,tree with bounded repair,74240,,,-3.8,,,,,08_port_registers_divider.rst
+ungated-tree,e2d3739 (branch),8,tree with bounded repair,74240,104191,53,-3.8,-4.2,-51.6,,,08_port_registers_divider.rst

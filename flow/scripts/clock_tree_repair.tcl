@@ -106,6 +106,72 @@ foreach entry $::macro_clock_pins {
     [expr {$best_distance / double($dbu)}]]
 }
 
+# divider gate on the level of the tree that balances reg_clk with clk
+# The tree builder hangs the divider's gate on a leaf and builds the register domain's tree below it, so its
+# registers came about 170 ps after the core's. The gate's clock pin moves up the clk tree to the net whose arrival,
+# plus the delay from the gate to its registers, meets the mean arrival of the clk registers; nearer nets win ties.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {!$count} { utl::error FLW 949 "no clock arrival found on [llength $pins] register clock pins" }
+  return [expr {$sum / $count}]
+}
+set core_arrival [mean_arrival [all_registers -clock clk -edge_triggered -clock_pins]]
+set register_arrival [mean_arrival [all_registers -clock reg_clk -edge_triggered -clock_pins]]
+set divider [$block findInst u_clock_divider/u_clock_gate/u_cell]
+set divider_clock [$divider findITerm CLK]
+set divider_arrival [get_property [get_pins u_clock_divider/u_clock_gate/u_cell/CLK] arrival_max_rise]
+set target [expr {$core_arrival - ($register_arrival - $divider_arrival)}]
+lassign [$divider getLocation] divider_x divider_y
+set best ""
+set best_cost inf
+foreach entry [clock_nets [[$block findBTerm clk] getNet]] {
+  set net [lindex $entry 0]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  set arrival [get_property $driver_pin arrival_max_rise]
+  lassign [[$driver getInst] getLocation] x y
+  set distance [expr {(abs($x - $divider_x) + abs($y - $divider_y)) / double($dbu)}]
+  set cost [expr {abs($arrival - $target) + 0.3 * $distance}]
+  if {$cost < $best_cost} {
+    set best $net
+    set best_cost $cost
+  }
+}
+if {$best eq ""} { utl::error FLW 950 "no clk tree net for the divider gate" }
+set old_net [$divider_clock getNet]
+set old_name [$old_net getName]
+$divider_clock disconnect
+$divider_clock connect $best
+
+# buffers left without a load
+while {$old_net ne "NULL"} {
+  set loads 0
+  foreach iterm [$old_net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  set driver [$old_net getFirstOutput]
+  if {$loads || $driver eq "NULL"} break
+  set buffer [$driver getInst]
+  set upstream [[$buffer findITerm A] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $old_net
+  set old_net $upstream
+}
+estimate_parasitics -placement
+utl::info FLW 951 [format "divider gate moved from %s to %s: clk registers %.1f ps, reg_clk registers %.1f ps before, %.1f ps after" \
+  $old_name [$best getName] $core_arrival $register_arrival \
+  [mean_arrival [all_registers -clock reg_clk -edge_triggered -clock_pins]]]
+
 # constraints with the built tree
 # The port budgets now count from the mean clock arrival. The delays of the placement SDC, set before the tree, go
 # first: a port keeps both when the new one has a reference pin.
