@@ -63,9 +63,10 @@ record 07).
 
 Open, in `signoff/pending`: hold after the tree; the cell count (93,734 against about 50,000); the locked cell
 figure, which states twice the requirement; and the first full pass, which has not yet gone through detailed routing,
-GDS, the views and the sign-off run. Run record 08 measured a third attempt on the tree (ungated port registers and
-the divider's gate moved up the tree) that was not merged; its divider step is the first fix for the hold into
-`reg_clk`.
+GDS, the views and the sign-off run. Run record 08 measured a third attempt on the tree, ungated port registers and
+the divider's gate moved up the tree. The ungated port registers were not merged. The divider step is in the flow from
+commit 3b94dd1, after the pass had started: on the pass's repaired tree it took hold from -116.7 to -33.4 ps at SS and
+from -217.6 to -112.1 ps at FF.
 
 ## Using it
 
