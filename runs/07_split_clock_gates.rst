@@ -90,6 +90,13 @@ Three causes were read from the paths.
 Scan inputs account for 100 of the 636 hold misses left at SS after repair; the chains are stitched by location before
 the tree, so neighbouring flops often sit under different gate copies.
 
+Detailed routing
+----------------
+
+Detailed routing started from the global route at 15:39 with 8 threads and 29 to 32 GB of memory. Iteration 0
+ended after 46 minutes with 36,599 violations and iteration 1 after 62 minutes with 7,446. The session ended in
+iteration 2, so the run has no routed database, GDS or extracted timing.
+
 Not checked here
 ----------------
 

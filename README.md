@@ -13,8 +13,9 @@ The picture is the placed design of commit f9ccf89, with its scan chains stitche
 the south-west, the shadow-tag banks as two stacked pairs in the east.
 
 **Status: not signed off.** The first `make signoff` run from an empty build, at commit a6a6821, has built the clock
-tree, repaired it and routed globally. It was in detailed routing when this was written, so there is no GDS, no
-hand-off view and no full sign-off run yet. The RTL is frozen at commit 89f69d9 (see below).
+tree, repaired it and routed globally. It was in detailed routing when this was written (7,446 violations after the
+router's second pass), so there is no GDS, no hand-off view and no full sign-off run yet. The CI sequence passed on a
+clean clone of commit 5a7fb64 ("3 passed, 0 failed"); later commits change only the tree script and documents. The RTL is frozen at commit 89f69d9 (see below).
 
 ## Targets and results
 
