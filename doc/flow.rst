@@ -51,6 +51,10 @@ reruns the flow from global routing. Every run uses ``NUM_CORES`` threads, 8 unl
    * - ``make route``
      - detailed routing with antenna repair
      -
+     - ``5_2_route_drt.odb``
+   * - ``make eco``
+     - extraction (``route_extract.tcl``), hold repair on the extracted slack and an incremental route (``route_eco.tcl``)
+     - the scripts named
      - ``5_2_route.odb``
    * - ``make final``
      - fill, the final report with extraction (``final_prepare.tcl``, ``final_timing.tcl``), the GDS
@@ -315,11 +319,22 @@ Routing
 -------
 
 Signals route on M2 to M7 (``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``), with clocks from M4. Global routing repairs
-design rules, setup to ``setup_margin(grt)`` and hold, and antennas, and stops on any overflow, so detailed routing only
+design rules, setup to ``setup_margin(grt)`` and antennas, and stops on any overflow, so detailed routing only
 starts from a routing without one. ``reports/.../5_1_grt_timing.rpt`` gives the slack after global routing.
 ``make flow-congestion`` draws the router's usage around the two tag-bank pairs (``tag_banks.png``), lists the gcells of
 that region from the fullest (``tag_banks.txt``) and keeps the router's table of each layer (``router_table.txt``).
 Detailed routing repairs antennas again.
+
+Hold repair at global route moved about three cells a minute, so the hold misses left after the tree are repaired on
+the routed database instead. ``make eco`` extracts the router's copy (``5_2_route_drt.odb``) in a session of its own,
+since the detailed router found most existing wires broken after extraction in the same session. ``route_eco.tcl``
+then reads the SPEF for each corner, locks every placed cell and inserts hold buffers to ``ECO_HOLD_MARGIN`` (5 ps),
+letting them take setup slack no lower than ``ECO_SETUP_MARGIN`` (10 ps). Only the new cells are legalised, unless
+there is no room beside the locked cells, when every cell is free. The wires of each net on a new or moved cell are
+removed, the incremental global route gives those nets guides, and the detailed router routes them and repairs
+antennas. The log's ``ECO before`` and ``ECO after`` lines give the slack at each corner on either side, and the
+result is ``5_2_route.odb``, which the final stage reads. Both corners are loaded, so the fast corner's hold into
+``reg_clk`` is judged with the slow latency up to the divider, as after the tree.
 
 Final stage
 -----------

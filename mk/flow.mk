@@ -35,7 +35,9 @@ CTS_INPUTS = $(FLOW_BUILD)/place.stamp $(FLOW_BUILD)/settings/cts.mk constraints
 GRT_INPUTS = $(FLOW_BUILD)/cts.stamp $(FLOW_BUILD)/settings/route.mk \
   flow/scripts/global_route_prepare.tcl flow/scripts/global_route_finish.tcl $(wildcard flow/scripts/global_route_slack.tcl)
 ROUTE_INPUTS = $(FLOW_BUILD)/grt.stamp $(FLOW_BUILD)/settings/route.mk
-FINAL_INPUTS = $(FLOW_BUILD)/route.stamp $(FLOW_BUILD)/settings/final.mk \
+ECO_INPUTS = $(FLOW_BUILD)/route.stamp $(FLOW_BUILD)/settings/route.mk flow/scripts/route_extract.tcl \
+  flow/scripts/route_eco.tcl
+FINAL_INPUTS = $(FLOW_BUILD)/eco.stamp $(FLOW_BUILD)/settings/final.mk \
   flow/scripts/final_prepare.tcl flow/scripts/final_timing.tcl
 
 # stage NAME, INPUTS, OUTPUT, COMMAND: runs COMMAND unless the stamp matches the inputs' hash and OUTPUT exists
@@ -52,7 +54,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: tech synth floorplan place cts grt route final flow-image flow-image-route flow-congestion flow-check flow-ci \
+.PHONY: tech synth floorplan place cts grt route eco final flow-image flow-image-route flow-congestion flow-check flow-ci \
   views signoff
 
 tech:
@@ -81,10 +83,19 @@ grt: cts
 
 route: grt
 	@$(call stage_settings,routing,route)
-	$(call flow_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_2_route.odb,$(ORFS) do-5_2_route)
+	$(call flow_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_2_route_drt.odb,\
+	  $(ORFS) do-5_2_route && cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb)
+
+# Hold repair on the extracted routed database, then an incremental route of the nets it touched. It reads the router's
+# copy and writes 5_2_route.odb, which the final stage reads.
+eco: route
+	@$(call stage_settings,routing,route)
+	$(call flow_stage,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/5_2_route_eco.spef,\
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_extract.tcl RUN_LOG_NAME_STEM=5_2_route_extract && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco)
 
 # fill, the final report with extraction, and the GDS
-final: route
+final: eco
 	@$(call stage_settings,final,final)
 	$(call flow_stage,final,$(FINAL_INPUTS),$(FLOW_RESULTS)/6_final.gds,\
 	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)

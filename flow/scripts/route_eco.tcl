@@ -1,0 +1,109 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_drt.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# parasitics of the routed wires
+# They are extracted in a session of their own (route_extract.tcl): after extract_parasitics the detailed router found
+# most existing wires broken.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_drt.spef
+}
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    puts [format "ECO %-7s %-5s setup wns %7.1f tns %9.1f  hold wns %7.1f tns %9.1f" $label $corner \
+      [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+      [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+  }
+}
+report_slack before
+
+# cells as routed
+set routed [dict create]
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# hold repair, with only new cells free to move
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_route -start_incremental
+# Hold buffers may take setup slack down to the margin below, not to zero: the rerouted nets come out some picoseconds
+# away from the extracted figure the repair works on.
+repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -max_buffer_percent 5 -verbose
+if {[catch {detailed_placement}]} {
+  puts "ECO no room beside the locked cells, legalising with every cell free"
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name]} {
+      $inst setPlacementStatus [lindex [dict get $routed $name] 2]
+    }
+  }
+  detailed_placement
+}
+check_placement -verbose
+
+# reroute the nets of every changed or moved cell
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]
+      && [lindex [dict get $routed $name] 1] eq [$inst getLocation]} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO [expr {[llength [$block getInsts]] - [dict size $routed]}] cells added, [dict size $nets] nets to reroute"
+global_route -end_incremental
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name]} {
+    $inst setPlacementStatus [lindex [dict get $routed $name] 2]
+  }
+}
+
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1]
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+detailed_route {*}$arguments
+
+# antennas on the rerouted nets
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$arguments
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_2_route_eco_antennas.log
+if {![design_is_routed]} {
+  error "the ECO left unrouted nets"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
+# slack on the rerouted design
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco.spef
+}
+report_slack after
+report_design_area
