@@ -1,5 +1,7 @@
 include = "signoff/vbe.limits.toml"
 design = "design.json"
+# The flat block has over 90,000 placed instances, so every tool gets three times its usual time.
+patience = 3
 
 [files]
 synth = "build/flow/results/asap7/vbe/base/1_synth.v"
