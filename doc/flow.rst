@@ -13,7 +13,7 @@ Stages
 ``mk/flow.mk`` runs the flow by stage into ``build/flow``. Each stage keeps a stamp holding the hash of its inputs'
 content and of the stamp of the stage before it. A stage is run again only when that hash changes or its result is
 missing, so a changed file reruns its own stage and every later one, whatever the files' dates. ``flow/config.mk`` is
-divided into sections named after the stages (synthesis, floorplan, placement, clock tree, routing, final), and each
+divided into sections named after the stages (synthesis, floorplan, placement, clock tree, routing, eco, final), and each
 stage hashes only the settings ahead of the first section and its own section. A changed routing setting therefore
 reruns the flow from global routing. Every run uses ``NUM_CORES`` threads, 8 unless set on the command line.
 

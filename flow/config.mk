@@ -92,6 +92,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_finish.tcl
 export GLOBAL_ROUTE_SLACK_TCL = $(wildcard $(FLOW_SCRIPTS)/global_route_slack.tcl)
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# eco
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
 

@@ -14,7 +14,7 @@ KIT := $(FLOW_HOME)/platforms/asap7
 
 # Each stage hashes the settings it reads: the part of flow/config.mk before the first stage section, and its own
 # section, so that a changed clock tree setting reruns the flow from the clock tree alone.
-STAGE_SECTIONS := synthesis|floorplan|placement|clock tree|routing|final
+STAGE_SECTIONS := synthesis|floorplan|placement|clock tree|routing|eco|final
 stage_settings = mkdir -p $(FLOW_BUILD)/settings && awk -v section='$(1)' -v names='$(STAGE_SECTIONS)' \
   'BEGIN { split(names, list, "|"); for (i in list) known[list[i]] = 1 } \
    /^\# / && (substr($$0, 3) in known) { current = substr($$0, 3) } \
@@ -35,7 +35,7 @@ CTS_INPUTS = $(FLOW_BUILD)/place.stamp $(FLOW_BUILD)/settings/cts.mk constraints
 GRT_INPUTS = $(FLOW_BUILD)/cts.stamp $(FLOW_BUILD)/settings/route.mk \
   flow/scripts/global_route_prepare.tcl flow/scripts/global_route_finish.tcl $(wildcard flow/scripts/global_route_slack.tcl)
 ROUTE_INPUTS = $(FLOW_BUILD)/grt.stamp $(FLOW_BUILD)/settings/route.mk
-ECO_INPUTS = $(FLOW_BUILD)/route.stamp $(FLOW_BUILD)/settings/route.mk flow/scripts/route_extract.tcl \
+ECO_INPUTS = $(FLOW_BUILD)/route.stamp $(FLOW_BUILD)/settings/route.mk $(FLOW_BUILD)/settings/eco.mk flow/scripts/route_extract.tcl \
   flow/scripts/route_eco.tcl
 FINAL_INPUTS = $(FLOW_BUILD)/eco.stamp $(FLOW_BUILD)/settings/final.mk \
   flow/scripts/final_prepare.tcl flow/scripts/final_timing.tcl
@@ -89,7 +89,7 @@ route: grt
 # Hold repair on the extracted routed database, then an incremental route of the nets it touched. It reads the router's
 # copy and writes 5_2_route.odb, which the final stage reads.
 eco: route
-	@$(call stage_settings,routing,route)
+	@$(call stage_settings,eco,eco)
 	$(call flow_stage,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/5_2_route_eco.spef,\
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_extract.tcl RUN_LOG_NAME_STEM=5_2_route_extract && \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco)
