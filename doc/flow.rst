@@ -301,6 +301,9 @@ connects each to the leaf net whose clock buffer stands nearest to the pin. The 
 buffers, then get a rule of double width and double spacing. The rule is given after timing repair, since repair on
 nets with a rule has stopped on this kit.
 
+Before repair, ``scan_restitch.tcl`` reorders the scan chains so that neighbours in a chain share a clock net, which
+removes most of the scan inputs' hold misses (Scan, section Order after the tree).
+
 The flow's own repair after the tree is skipped (``SKIP_CTS_REPAIR_TIMING``). ``clock_tree_repair.tcl`` reads
 ``constraints/func.sdc`` again (``CTS_SDC_FILE``) with ``clock_tree_built`` set, so that the port budgets count from the
 mean clock arrival, and repeats the false setup path from ``scan_en``. It then repairs setup to

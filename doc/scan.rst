@@ -71,6 +71,21 @@ domains. The latch adds no shift cycle. Every other chain holds ``clk`` flops on
 ``vbe_reset_sync`` second stage (``stage2``) right after its own first stage (``stage1``) in the same chain, so no
 first stage ends a chain or drives ``scan_out``.
 
+**Order after the tree.** The chains are stitched before the tree exists, so neighbours in a chain often hang on
+different clock nets, a gate copy or a leaf buffer each. On the first tree a scan input needed hold buffers in seven
+cases of ten where its flop and the flop before it had different clock nets, and in one case of a hundred where they
+shared one. ``flow/scripts/scan_restitch.tcl`` therefore reorders every chain once the tree is built, before timing
+repair, from ``clock_tree_repair.tcl``. Each chain keeps its flops, its ends, its lockup latch and the ``reg_clk`` flop
+that feeds the latch, and a synchroniser's second stage still follows its first. Within each part of a chain the flops
+of one clock net are taken together. The clock nets are visited from the nearest centre on, and the flops of a clock
+net from the nearest flop on. The buffers that the placement's repair put on the old chain nets, left driving
+nothing, are removed. The new order goes to ``scan_chains_cts.txt`` beside the stitcher's list, and the shift
+simulation of the final database reads it.
+
+On the tree of commit 093c66e, with its hold buffers taken out, the reordering cut the changes of clock net along the
+chains from 7,093 to 1,189 and the scan inputs below the 15 ps hold margin from 5,065 to 787 (a shortfall of 6,855 ps
+against 60,956 ps), for 33.7 mm of chain wire against 16.8 mm.
+
 Results
 -------
 

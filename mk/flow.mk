@@ -31,7 +31,7 @@ FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.stamp $(FLOW_BUILD)/settings/floorplan.mk
 PLACE_INPUTS = $(FLOW_BUILD)/floorplan.stamp $(FLOW_BUILD)/settings/place.mk flow/scripts/detail_place.tcl \
   $(wildcard flow/scripts/scan_stitch.tcl)
 CTS_INPUTS = $(FLOW_BUILD)/place.stamp $(FLOW_BUILD)/settings/cts.mk constraints/func.sdc \
-  flow/scripts/clock_tree_prepare.tcl flow/scripts/clock_tree_repair.tcl
+  flow/scripts/clock_tree_prepare.tcl flow/scripts/clock_tree_repair.tcl flow/scripts/scan_restitch.tcl
 GRT_INPUTS = $(FLOW_BUILD)/cts.stamp $(FLOW_BUILD)/settings/route.mk \
   flow/scripts/global_route_prepare.tcl flow/scripts/global_route_finish.tcl $(wildcard flow/scripts/global_route_slack.tcl)
 ROUTE_INPUTS = $(FLOW_BUILD)/grt.stamp $(FLOW_BUILD)/settings/route.mk

@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 SCAN_BUILD := build/scan
 SCAN_BASE := build/flow/results/asap7/vbe/base
-SCAN_REPORT := build/flow/reports/asap7/vbe/base/scan_chains.txt
+SCAN_REPORTS := build/flow/reports/asap7/vbe/base
 SCAN_MACROS := tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_128x64.sv
 SCAN_CASES = $(wildcard tests/cases/scan_shift_*.tcl)
 SCAN_LIBRARIES = $(foreach flavour,LVT SLVT,$(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(flavour)_SS_nldm_2*.lib*)))
@@ -17,12 +17,13 @@ SCAN_VERILATOR = timeout 1200 verilator --binary --timing -j $(SCAN_JOBS) --time
 
 .PHONY: scan-shift check-scan-shift
 
-# shift through every chain of the netlist of DATABASE, into FOLDER; each case in tests/cases must fail for its reason
+# shift through every chain of the netlist of DATABASE, into FOLDER, in the chain order of REPORT; each case in
+# tests/cases must fail for its reason
 define scan_shift
 	@for tool in openroad yosys verilator tclsh timeout; do \
 	  command -v $$tool > /dev/null || { echo "FAIL scan shift: $$tool is missing"; exit 1; }; \
 	done
-	@for file in $(1) $(SCAN_REPORT) $(SCAN_MACROS); do \
+	@for file in $(1) $(3) $(SCAN_MACROS); do \
 	  test -s $$file || { echo "FAIL scan shift: $$file is missing"; exit 1; }; \
 	done
 	@test -n "$(SCAN_LIBRARIES)" || { echo "FAIL scan shift: no SS Liberty files under $(FLOW_HOME)"; exit 1; }
@@ -33,7 +34,7 @@ define scan_shift
 	# cell models from the kit's Liberty, chain table from the stitcher's list
 	yosys -q -l $(2)/cells.log -p "$(foreach library,$(SCAN_LIBRARIES),read_liberty -ignore_miss_func $(library);) \
 	  write_verilog -noattr $(2)/cells.v"
-	tclsh flow/scan/chains.tcl $(SCAN_REPORT) $(2)/chains.svh
+	tclsh flow/scan/chains.tcl $(3) $(2)/chains.svh
 
 	# netlists: the database as it is, and each case's edit of it
 	SCAN_DB=$(1) SCAN_NETLIST=$(2)/good/vbe.v openroad -no_init -exit -threads 1 flow/scan/netlist.tcl \
@@ -78,8 +79,9 @@ define scan_shift
 endef
 
 scan-shift: place
-	$(call scan_shift,$(SCAN_BASE)/3_place.odb,$(SCAN_BUILD)/place)
+	$(call scan_shift,$(SCAN_BASE)/3_place.odb,$(SCAN_BUILD)/place,$(SCAN_REPORTS)/scan_chains.txt)
 
-# the routed database, once the flow has written it; make signoff runs this one
+# the routed database, once the flow has written it, with the chains as reordered after the tree; make signoff runs
+# this one
 check-scan-shift:
-	$(call scan_shift,$(SCAN_BASE)/6_final.odb,$(SCAN_BUILD)/final)
+	$(call scan_shift,$(SCAN_BASE)/6_final.odb,$(SCAN_BUILD)/final,$(SCAN_REPORTS)/scan_chains_cts.txt)

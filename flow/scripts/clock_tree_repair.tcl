@@ -172,6 +172,9 @@ utl::info FLW 951 [format "divider gate moved from %s to %s: clk registers %.1f 
   $old_name [$best getName] $core_arrival $register_arrival \
   [mean_arrival [all_registers -clock reg_clk -edge_triggered -clock_pins]]]
 
+# scan chains by clock net
+source $::env(FLOW_SCRIPTS)/scan_restitch.tcl
+
 # constraints with the built tree
 # The port budgets now count from the mean clock arrival. The delays of the placement SDC, set before the tree, go
 # first: a port keeps both when the new one has a reference pin.
