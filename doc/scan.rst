@@ -78,13 +78,14 @@ shared one. ``flow/scripts/scan_restitch.tcl`` therefore reorders every chain on
 repair, from ``clock_tree_repair.tcl``. Each chain keeps its flops, its ends, its lockup latch and the ``reg_clk`` flop
 that feeds the latch, and a synchroniser's second stage still follows its first. Within each part of a chain the flops
 of one clock net are taken together. The clock nets are visited from the nearest centre on, and the flops of a clock
-net from the nearest flop on. The buffers that the placement's repair put on the old chain nets, left driving
+net from the nearest flop on. A 2-opt pass like the stitcher's then reverses stretches that shorten the path, as long
+as no change of clock net is added and no synchroniser pair is split. The buffers that the placement's repair put on the old chain nets, left driving
 nothing, are removed. The new order goes to ``scan_chains_cts.txt`` beside the stitcher's list, and the shift
 simulation of the final database reads it.
 
 On the tree of commit 093c66e, with its hold buffers taken out, the reordering cut the changes of clock net along the
-chains from 7,093 to 1,189 and the scan inputs below the 15 ps hold margin from 5,065 to 787 (a shortfall of 6,855 ps
-against 60,956 ps), for 33.7 mm of chain wire against 16.8 mm.
+chains from 7,093 to 1,189 and the scan inputs below the 15 ps hold margin from 5,065 to 820 (a shortfall of 9,744 ps
+against 60,956 ps), for 30.2 mm of chain wire against 16.8 mm. Without the 2-opt pass the chain wire was 33.7 mm.
 
 Results
 -------

@@ -52,6 +52,49 @@ proc restitch_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Shortens an order by reversing stretches of up to 60 flops where that shortens the path without adding a change of
+# clock net. Both ends stay, and no stretch holds a synchroniser stage, whose pair must keep its order.
+proc restitch_untangle {order} {
+  set xs {}
+  set ys {}
+  set clocks {}
+  set pinned {}
+  foreach inst $order {
+    lassign [restitch_centre $inst] x y
+    lappend xs $x
+    lappend ys $y
+    lappend clocks [[$inst findITerm CLK] getNet]
+    lappend pinned [regexp {/stage[12]\$} [$inst getName]]
+  }
+  set last [expr {[llength $order] - 2}]
+  for {set pass 0} {$pass < 20} {incr pass} {
+    set improved 0
+    for {set i 1} {$i < $last} {incr i} {
+      if {[lindex $pinned $i]} continue
+      set a [expr {$i - 1}]
+      set end [expr {min($last, $i + 60)}]
+      for {set j [expr {$i + 1}]} {$j <= $end} {incr j} {
+        if {[lindex $pinned $j]} break
+        set d [expr {$j + 1}]
+        set before [expr {abs([lindex $xs $a] - [lindex $xs $i]) + abs([lindex $ys $a] - [lindex $ys $i]) \
+          + abs([lindex $xs $j] - [lindex $xs $d]) + abs([lindex $ys $j] - [lindex $ys $d])}]
+        set after [expr {abs([lindex $xs $a] - [lindex $xs $j]) + abs([lindex $ys $a] - [lindex $ys $j]) \
+          + abs([lindex $xs $i] - [lindex $xs $d]) + abs([lindex $ys $i] - [lindex $ys $d])}]
+        if {$after >= $before} continue
+        set changes_before [expr {([lindex $clocks $a] ne [lindex $clocks $i]) + ([lindex $clocks $j] ne [lindex $clocks $d])}]
+        set changes_after [expr {([lindex $clocks $a] ne [lindex $clocks $j]) + ([lindex $clocks $i] ne [lindex $clocks $d])}]
+        if {$changes_after > $changes_before} continue
+        foreach list {order xs ys clocks pinned} {
+          set $list [lreplace [set $list] $i $j {*}[lreverse [lrange [set $list] $i $j]]]
+        }
+        set improved 1
+      }
+    }
+    if {!$improved} break
+  }
+  return $order
+}
+
 # domains from the stitcher's list, which the chain order does not change
 set domain {}
 set file [open $::env(REPORTS_DIR)/scan_chains.txt]
@@ -144,6 +187,7 @@ for {set k 0} {$k < $chains} {incr k} {
       }
     }
     lappend order {*}$fixed
+    set order [restitch_untangle $order]
 
     # figures of the old and the new order
     foreach list [list $section $order] name {before after} {
