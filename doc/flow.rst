@@ -302,8 +302,9 @@ The tree builder would give the 20 macro clock pins (``rclk`` and ``wclk`` of ea
 bank) a tree of their own, whose arrivals miss those of the registers that drive and take the macros' data.
 ``clock_tree_prepare.tcl`` therefore takes them off ``clk`` before the tree is built, and ``clock_tree_repair.tcl``
 connects each to the leaf net whose clock buffer stands nearest to the pin. The trunk nets, those that drive only tree
-buffers, then get a rule of double width and double spacing. The rule is given after timing repair, since repair on
-nets with a rule has stopped on this kit.
+buffers, then get a rule of double spacing at the default width. The rule is given after timing repair, since repair
+on nets with a rule has stopped on this kit. A rule of double width as well left the detailed router with RECTONLY
+violations on M4 and M5 wherever a wide trunk met a via or pin, which no later iteration removed (run record 10).
 
 Before repair, ``scan_restitch.tcl`` reorders the scan chains so that neighbours in a chain share a clock net, which
 removes most of the scan inputs' hold misses (Scan, section Order after the tree).

@@ -198,8 +198,10 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# trunk rule: double width and spacing on the clock nets that drive only buffers and inverters
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
+# trunk rule: double spacing on the clock nets that drive only buffers and inverters
+# The rule keeps the default width. Double-width trunks left about 500 RECTONLY violations, most on M4 and M5, where
+# they met vias and pins, and the detailed router barely reduced them from one iteration to the next.
+create_ndr -name clock_trunk -spacing {*2}
 set rule [$block findNonDefaultRule clock_trunk]
 set trunks 0
 foreach root $roots {
@@ -210,7 +212,7 @@ foreach root $roots {
     incr trunks
   }
 }
-utl::info FLW 944 "$trunks clock trunk nets get double width and spacing"
+utl::info FLW 944 "$trunks clock trunk nets get double spacing"
 
 # timing after the tree and its repair
 set report [open $::env(REPORTS_DIR)/4_cts_repair.rpt w]
