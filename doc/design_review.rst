@@ -102,7 +102,7 @@ Protocol section.
      - serious
      - The depth is set from the synthesised count plus the buffers of the first placement, and checked again after
        the first clock tree. ``wmask_in`` is tied in the wrapper and the macro clock pins hang on the register tree.
-     - the cell counts in the run records under runs/
+     - the cell counts in the run records under runs/, and the hold buffers' pins in ``09_scan_order_by_clock_net``
    * - R12
      - If the divider's gate is shut while ``rst_n`` is asserted, ``reg_clk`` stops, and a ``cfg_rst_n`` pulse
        inside a core reset, or the power-on reset, is never seen.

@@ -12,3 +12,7 @@ split-tree-scratch,0a58ec1,8,tree without repair,68417,79699,50,-244.9,-97332,,,
 pass-tree,a6a6821,8,tree with bounded repair,68417,93734,53.06,-17.6,-281,-128.1,,,07_split_clock_gates.rst
 pass-grt,a6a6821,8,global route with setup repair,68417,,,3.9,0,-122.1,0,,07_split_clock_gates.rst
 ungated-tree,e2d3739 (branch),8,tree with bounded repair,74240,104191,53,-3.8,-4.2,-51.6,,,08_port_registers_divider.rst
+pass2-tree,093c66e,8,tree with bounded repair,68417,,53,-10.7,-123.6,-38.5,,,10_trunk_rule_route_stall.rst
+pass2-grt,093c66e,8,global route with setup repair,68417,94298,52.7,1.4,0,-37.7,0,,10_trunk_rule_route_stall.rst
+pass2-route,093c66e,8,detailed route after iteration 7 (stopped),68417,,,,,,,519,10_trunk_rule_route_stall.rst
+restitch-scratch,093c66e,8,tree without hold buffers and scan reordered,68417,,,,,,,,09_scan_order_by_clock_net.rst

@@ -12,37 +12,40 @@ one flat level in ASAP7 at 940 ps (1.064 GHz) at the slow corner, with 12 SRAM m
 The picture is the placed design of commit f9ccf89, with its scan chains stitched: the reorder banks as two columns in
 the south-west, the shadow-tag banks as two stacked pairs in the east.
 
-**Status: not signed off.** The first `make signoff` run from an empty build, at commit a6a6821, has built the clock
-tree, repaired it and routed globally. It was in detailed routing when this was written (7,446 violations after the
-router's second pass), so there is no GDS, no hand-off view and no full sign-off run yet. The CI sequence passed on a
-clean clone of commit 5a7fb64 ("3 passed, 0 failed"); later commits change only the tree script and documents. The RTL is frozen at commit 89f69d9 (see below).
+**Status: not signed off.** No pass has yet reached a GDS. The second `make signoff` run, at commit 093c66e, built
+the tree, repaired it and routed globally with no overflow and setup met against the flow's margin, then stalled in
+detailed routing on RECTONLY violations of the double-width clock trunks (519 violations after the router's eighth
+iteration, 498 of them on trunk nets) and was stopped (run record 10). The trunk rule is now double spacing alone
+(commit b9185f7). Since that pass the flow also reorders the scan chains by clock net after the tree (run record 09)
+and repairs hold on the extracted routed database (`make eco`); neither has been through a pass. The CI sequence passed
+on a clean clone of commit ec26b94 ("3 passed, 0 failed"). The RTL is frozen at commit 89f69d9 (see below).
 
 ## Targets and results
 
-Figures come from the run named in each row. "pass" is that `make signoff` run at commit a6a6821 (the placement and
-tree of commit 0a58ec1 and e2d3739 are the same stages with the same inputs), read from its stage reports; run record
-`runs/07_split_clock_gates.rst` gives the paths. "CI" is `bash .ci/run` on a clean clone of commit e7ed1fb ("3
-passed, 0 failed").
+Figures come from the run named in each row. "pass 2" is the `make signoff` run at commit 093c66e, read from its
+stage logs and reports (run record `runs/10_trunk_rule_route_stall.rst`); its placement is that of commit 0a58ec1, whose
+stage inputs are unchanged. "CI" is `bash .ci/run` on a clean clone of commit e7ed1fb ("3 passed, 0 failed").
 
 | target | limit | result | run | state |
 |---|---|---|---|---|
-| core clock, SS 0.63 V 100 C, after placement | 940 ps, WNS no worse than -47 ps | -15.8 ps, TNS -1,394 ps, ideal clocks | pass | met |
-| core clock, SS, after the clock tree | WNS 0 at sign-off | -17.6 ps after the tree's repair; +3.9 ps at global route against the flow's 15 ps margin | pass | met at global route, extraction not yet run |
-| hold after the tree | 0 at SS and FF | -122.1 ps at SS, -219.9 ps at FF at global route, mostly into `reg_clk` | pass | open |
+| core clock, SS 0.63 V 100 C, after placement | 940 ps, WNS no worse than -47 ps | -15.8 ps, TNS -1,394 ps, ideal clocks | pass 2 | met |
+| core clock, SS, after the clock tree | WNS 0 at sign-off | -10.7 ps after the tree's repair; +1.4 ps at global route against the flow's 15 ps margin | pass 2 | met at global route, extraction not yet run |
+| hold after the tree | 0 at SS and FF | -37.7 ps at SS, -121.7 ps at FF at global route | pass 2 | open |
 | `stride_load_cycles` | at most 64 | 64 | CI | met |
 | `request_latency` | at most 7 cycles | 6 | CI | met |
 | `return_latency` | at most 7 cycles | 6 (6 with three waiters, R10) | CI | met |
 | store rate at the review's strides | four elements a cycle | 4.00 at all five | CI | met |
-| placed cells | about 50,000 | 93,734 instances after the tree (14,001 hold buffers, 7,926 taps), 68,417 synthesised | pass | open |
+| placed cells | about 50,000 | 94,298 instances at global route (14,396 hold buffers, 7,926 taps), 68,417 synthesised | pass 2 | open |
 | `MERGE_DEPTH` | 8 to 24, nearest 50,000 cells | 8 | `runs/01_merge_depth.rst` | set |
-| utilisation | 53% after clock tree and hold repair | 53.06% (19,997 um2 on the 158.436 x 237.870 um core) | pass | met |
-| global-route overflow | none | 0, 29.75% usage, 1,019 mm | pass | met |
+| utilisation | 53% after clock tree and hold repair | 53% (20,029 um2 on the 158.436 x 237.870 um core) | pass 2 | met |
+| global-route overflow | none | 0, 29.78% usage, 1,020 mm | pass 2 | met |
+| detailed routing | no violation | 519 after iteration 7, 498 of them RECTONLY on clock trunks; stopped | pass 2 | open |
 | coverage (lines, branches) | 90% | 99.8%, 99.2% | CI | met |
 | mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 | CI | met |
 | Vt mix | SLVT at most 32% | 0% SLVT at placement | `make check-vt-mix` on the placed database of f9ccf89 | met at placement |
 | four-state reset simulation | no control output unknown | 23 bits known for 600 cycles | `make check-reset` | met |
-| scan shift simulation | every chain | 8 chains of 1,497 to 1,498 flops flushed and captured | `make scan-shift` on the placed database of f9ccf89 | met at placement |
-| clock skew and insertion delay, IR drop, RC correlation, stage margins, DRC, LVS, extracted timing | the specification's | not yet run on this pass | | open |
+| scan shift simulation | every chain | 8 chains of 1,497 to 1,498 flops flushed and captured | `make scan-shift` on the placed database of f9ccf89; on the reordered chains, run record 09 | met before routing |
+| clock skew and insertion delay, IR drop, RC correlation, stage margins, DRC, LVS, extracted timing | the specification's | no routed database yet | | open |
 
 ## RTL freeze
 
@@ -58,16 +61,15 @@ the second review's five cases settled, the self-checking bench with twelve runs
 finding and each model counterexample, mutants and coverage in CI, the technology set-up, constraints for both modes,
 the flow through global routing with its floorplan, macro, pin, grid, scan stitching and clock-gate splitting scripts,
 the floorplan and scan check, the scan shift simulation, the four-state reset simulation and the scripts for the Vt
-mix, RC correlation, stage margins and the clock tree. Setup after the clock tree, open since the first tree, now
-closes at global route: the clock gates are split by location so that each drives its registers directly (run
-record 07).
+mix, RC correlation, stage margins and the clock tree. Setup after the clock tree closes at global route in both
+passes (run records 07 and 10).
 
-Open, in `signoff/pending`: hold after the tree; the cell count (93,734 against about 50,000); the locked cell
-figure, which states twice the requirement; and the first full pass, which has not yet gone through detailed routing,
-GDS, the views and the sign-off run. Run record 08 measured a third attempt on the tree, ungated port registers and
-the divider's gate moved up the tree. The ungated port registers were not merged. The divider step is in the flow from
-commit 3b94dd1, after the pass had started: on the pass's repaired tree it took hold from -116.7 to -33.4 ps at SS and
-from -217.6 to -112.1 ps at FF.
+Open, in `signoff/pending`: the first full pass, which has not yet produced a routed database, GDS, views or a sign-off
+run; hold after the tree; the cell count (94,298 against about 50,000); and the locked cell figure, which states twice
+the requirement. Three flow changes wait for their first pass: the spacing-only trunk rule that should let detailed
+routing converge (record 10), the scan chains reordered by clock net, which cut the scan inputs below the hold margin
+from 5,065 to 820 on the second pass's tree before repair (record 09), and the hold repair on the routed database
+(`make eco`), tested so far only on ORFS's gcd design.
 
 ## Using it
 
@@ -79,7 +81,7 @@ Debian's `rumur` for `make model`.
 |---|---|
 | `make test` | the CI sequence (`tests/run.sh`): lock, design, bench, coverage and mutants; the flow to placement with its gate and the floorplan and scan check; `signoff run --early` on the placed database |
 | `make function` | `signoff run signoff/vbe.toml --only lock,design,bench,coverage,mutants` |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow by stage into `build/flow`, each stage redone when its inputs' content changes |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow by stage into `build/flow`, each stage redone when its inputs' content changes |
 | `make views` | the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode) in `build/views` |
 | `make signoff` | everything to GDS, the views, the full `signoff run`, then the project's own checks, with a verdict list in `build/signoff/verdicts.txt` |
 | `make flow-check` | the floorplan and scan check on the placed database, and its bad cases |
