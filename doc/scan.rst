@@ -78,7 +78,8 @@ shared one. ``flow/scripts/scan_restitch.tcl`` therefore reorders every chain on
 repair, from ``clock_tree_repair.tcl``. Each chain keeps its flops, its ends, its lockup latch and the ``reg_clk`` flop
 that feeds the latch, and a synchroniser's second stage still follows its first. Within each part of a chain the flops
 of one clock net are taken together. The clock nets are visited from the nearest centre on, and the flops of a clock
-net from the nearest flop on. A 2-opt pass like the stitcher's then reverses stretches that shorten the path, as long
+net from the nearest flop on. The last part of each chain is toured from its output buffer and then reversed, so that
+the chain still ends beside its ``scan_out`` pin. A 2-opt pass like the stitcher's then reverses stretches that shorten the path, as long
 as no change of clock net is added and no synchroniser pair is split. The buffers that the placement's repair put on the old chain nets, left driving
 nothing, are removed. The new order goes to ``scan_chains_cts.txt`` beside the stitcher's list, and the shift
 simulation of the final database reads it.

@@ -2,9 +2,8 @@ Scan chains reordered by clock net after the tree
 =================================================
 
 The tree of the second pass (commit 093c66e, divider step included) still took 14,396 hold buffers and stopped on
-RSZ-0064, as the first pass had with 14,001. This record finds where they go and measures a reordering of the scan
-chains after the tree. The reordering is in the flow from the commit that adds this record. It has not yet been
-through a pass.
+RSZ-0064, as the first pass had with 14,001. This record finds where they go, measures a reordering of the scan chains
+after the tree in a scratch session, and then in the tree stage of the third pass (commit b9185f7).
 
 Cause
 -----
@@ -99,9 +98,48 @@ The shift simulation (``flow/scan``, the macro of ``mk/scan.mk``) on the reorder
 flushed all eight chains and captured twice (``SCAN SHIFT PASS``), and its inverted-chain case failed as expected
 (``flush chain 3``).
 
+In the flow
+-----------
+
+The third pass rebuilt the tree at commit b9185f7 (``make grt NUM_CORES=14``) from the same placement, with the
+reordering in the tree stage. The step logged the same figures as the scratch session (FLW-0962).
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree's repair
+     - second pass (093c66e)
+     - third pass (b9185f7)
+   * - hold endpoints failing before hold repair
+     - 9,157
+     - 4,802
+   * - hold buffers (repair stopped by RSZ-0064)
+     - 14,396
+     - 9,959
+   * - area, utilisation
+     - 20,029 um2, 53%
+     - 19,708 um2, 52%
+   * - hold WNS / TNS, SS
+     - -38.5 / -15,258 ps
+     - -36.8 / -11,158 ps
+   * - hold WNS / TNS, FF
+     - -115.3 / -39,192 ps
+     - -113.5 / -30,429 ps
+   * - setup WNS / TNS, SS
+     - -10.7 / -123.6 ps
+     - -24.3 / -448.6 ps, worst at ``scan_out[7]``
+   * - tree stage time
+     - 41 minutes
+     - 37 minutes
+
+Setup lost 14 ps at the worst endpoint because the greedy tour ended chain 7 at (157.65, 62.23) um, 172 um south of
+where the stitcher had ended it and of its ``scan_out`` pin on the north edge. The tour of a chain's last part now
+starts at its output buffer and is reversed. In a scratch session on the third pass's tree, with its hold buffers
+removed, the eight chains then ended between y = 234.5 and 240.4 um, beside the north edge, for 30.4 mm of chain wire.
+That change has not yet been through the tree stage.
+
 Not measured
 ------------
 
-The hold buffers that the tree's repair inserts with the reordered chains, the setup effect of the longer chain nets
-and the routed result come only with the next pass. The data-input misses (2,406) are untouched by this step, and so
-is the fast corner's copy of the slow latency into ``reg_clk``.
+The routed result of the reordering, and the setup of the longer chain nets after extraction. The data-input misses
+(2,406) are untouched by this step, and so is the fast corner's copy of the slow latency into ``reg_clk``.

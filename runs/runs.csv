@@ -16,3 +16,4 @@ pass2-tree,093c66e,8,tree with bounded repair,68417,,53,-10.7,-123.6,-38.5,,,10_
 pass2-grt,093c66e,8,global route with setup repair,68417,94298,52.7,1.4,0,-37.7,0,,10_trunk_rule_route_stall.rst
 pass2-route,093c66e,8,detailed route after iteration 7 (stopped),68417,,,,,,,519,10_trunk_rule_route_stall.rst
 restitch-scratch,093c66e,8,tree without hold buffers and scan reordered,68417,,,,,,,,09_scan_order_by_clock_net.rst
+pass3-tree,b9185f7,8,tree with bounded repair and scan reordered,68417,,52,-24.3,-448.6,-36.8,,,09_scan_order_by_clock_net.rst

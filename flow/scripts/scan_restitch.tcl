@@ -160,8 +160,11 @@ for {set k 0} {$k < $chains} {incr k} {
       dict set centres $clock [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
         [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
     }
-    set order {}
-    set here [restitch_centre [lindex $units 0 0]]
+    # The last part of a chain is toured from the output buffer and then reversed, so that the chain ends beside it: a
+    # last flop far from the buffer put scan_out on the critical path after the tree.
+    set last_part [expr {$index == [llength $sections] - 1}]
+    set tour {}
+    set here [restitch_centre [expr {$last_part ? $out_buffer : [lindex $units 0 0]}]]
     while {[dict size $groups]} {
       set best ""
       set best_distance inf
@@ -182,11 +185,12 @@ for {set k 0} {$k < $chains} {incr k} {
         }
         set unit [lindex $left $best]
         set left [lreplace $left $best $best]
-        lappend order {*}$unit
-        set here [restitch_centre [lindex $unit end]]
+        lappend tour $unit
+        set here [restitch_centre [lindex $unit [expr {$last_part ? 0 : "end"}]]]
       }
     }
-    lappend order {*}$fixed
+    if {$last_part} { set tour [lreverse $tour] }
+    set order [concat {*}$tour $fixed]
     set order [restitch_untangle $order]
 
     # figures of the old and the new order
