@@ -131,6 +131,26 @@ reordering in the tree stage. The step logged the same figures as the scratch se
    * - tree stage time
      - 41 minutes
      - 37 minutes
+   * - instances, area, utilisation at global route
+     - 94,298, 20,062 um2, 52.7%
+     - 89,985, 19,754 um2, 51.9%
+   * - global route
+     - 0 overflow, 29.78%, 1,020 mm
+     - 0 overflow, 30.19%, 1,030 mm
+   * - setup WNS at global route, SS
+     - +1.4 ps
+     - +2.3 ps
+   * - hold WNS / TNS at global route, SS
+     - -37.7 / -8,644 ps
+     - -62.6 / -12,787 ps
+   * - hold WNS / TNS at global route, FF
+     - -121.7 / -26,519 ps
+     - -112.4 / -35,372 ps
+
+With a third fewer hold buffers, more hold misses remain at global route, where the tree's repair to 15 ps on
+placement estimates no longer holds. The worst endpoint of ``clk`` in the stage's hold report is
+``u_mem_issue/g_channel[1].second[11]/SI`` at -76.4 ps, a scan input. These misses are left to the hold repair on the
+routed database (``make eco``).
 
 Setup lost 14 ps at the worst endpoint because the greedy tour ended chain 7 at (157.65, 62.23) um, 172 um south of
 where the stitcher had ended it and of its ``scan_out`` pin on the north edge. The tour of a chain's last part now
@@ -141,5 +161,6 @@ That change has not yet been through the tree stage.
 Not measured
 ------------
 
-The routed result of the reordering, and the setup of the longer chain nets after extraction. The data-input misses
+The routed result of the reordering, the setup of the longer chain nets after extraction, and how many buffers the
+route ECO then adds. The data-input misses
 (2,406) are untouched by this step, and so is the fast corner's copy of the slow latency into ``reg_clk``.

@@ -95,5 +95,6 @@ Not run
 -------
 
 Fill, extraction, the GDS, the views, the full sign-off run and the project's checks on the final database. The
-route ECO (``make eco``) was tested only on gcd. The next pass from the tree, with the reordered scan chains, the
-spacing-only trunk rule and the route ECO, had passed neither the tree nor global routing when this was written.
+route ECO (``make eco``) was tested only on gcd. The third pass, with the spacing-only trunk rule and the reordered
+scan chains (run record ``09_scan_order_by_clock_net``), passed global routing and was stopped in detailed routing at
+the landing.

@@ -17,3 +17,4 @@ pass2-grt,093c66e,8,global route with setup repair,68417,94298,52.7,1.4,0,-37.7,
 pass2-route,093c66e,8,detailed route after iteration 7 (stopped),68417,,,,,,,519,10_trunk_rule_route_stall.rst
 restitch-scratch,093c66e,8,tree without hold buffers and scan reordered,68417,,,,,,,,09_scan_order_by_clock_net.rst
 pass3-tree,b9185f7,8,tree with bounded repair and scan reordered,68417,,52,-24.3,-448.6,-36.8,,,09_scan_order_by_clock_net.rst
+pass3-grt,b9185f7,8,global route with setup repair,68417,89985,51.9,2.3,0,-62.6,0,,09_scan_order_by_clock_net.rst

@@ -16,29 +16,33 @@ the south-west, the shadow-tag banks as two stacked pairs in the east.
 the tree, repaired it and routed globally with no overflow and setup met against the flow's margin, then stalled in
 detailed routing on RECTONLY violations of the double-width clock trunks (519 violations after the router's eighth
 iteration, 498 of them on trunk nets) and was stopped (run record 10). The trunk rule is now double spacing alone
-(commit b9185f7). Since that pass the flow also reorders the scan chains by clock net after the tree (run record 09)
-and repairs hold on the extracted routed database (`make eco`); neither has been through a pass. The CI sequence passed
-on a clean clone of commit ec26b94 ("3 passed, 0 failed"). The RTL is frozen at commit 89f69d9 (see below).
+(commit b9185f7). The third pass, at that commit, reordered the scan chains by clock net after the tree and took 9,959
+hold buffers against 14,396 (run record 09); it passed global routing and was stopped in detailed routing at this
+landing. Hold repair on the extracted routed database (`make eco`) has run only on ORFS's gcd design. The CI sequence
+passed on a clean clone of commit b9185f7 with an empty HOME ("3 passed, 0 failed"); later commits change only the tree
+stage and documents. The RTL is frozen at commit 89f69d9 (see below).
 
 ## Targets and results
 
-Figures come from the run named in each row. "pass 2" is the `make signoff` run at commit 093c66e, read from its
-stage logs and reports (run record `runs/10_trunk_rule_route_stall.rst`); its placement is that of commit 0a58ec1, whose
-stage inputs are unchanged. "CI" is `bash .ci/run` on a clean clone of commit e7ed1fb ("3 passed, 0 failed").
+Figures come from the run named in each row. "pass 2" is the `make signoff` run at commit 093c66e (run record
+`runs/10_trunk_rule_route_stall.rst`) and "pass 3" the `make grt` run at commit b9185f7 (run record
+`runs/09_scan_order_by_clock_net.rst`), both read from their stage logs and reports. Both use the placement of commit
+0a58ec1, whose stage inputs are unchanged. "CI" is `bash .ci/run` on a clean clone of commit e7ed1fb ("3 passed, 0
+failed"), from which the bench figures come.
 
 | target | limit | result | run | state |
 |---|---|---|---|---|
 | core clock, SS 0.63 V 100 C, after placement | 940 ps, WNS no worse than -47 ps | -15.8 ps, TNS -1,394 ps, ideal clocks | pass 2 | met |
-| core clock, SS, after the clock tree | WNS 0 at sign-off | -10.7 ps after the tree's repair; +1.4 ps at global route against the flow's 15 ps margin | pass 2 | met at global route, extraction not yet run |
-| hold after the tree | 0 at SS and FF | -37.7 ps at SS, -121.7 ps at FF at global route | pass 2 | open |
+| core clock, SS, after the clock tree | WNS 0 at sign-off | -24.3 ps after the tree's repair (`scan_out[7]`, whose chain now ends by its pin, not yet run); +2.3 ps at global route against the flow's 15 ps margin | pass 3 | met at global route, extraction not yet run |
+| hold after the tree | 0 at SS and FF | -62.6 ps at SS, -112.4 ps at FF at global route, left to `make eco` | pass 3 | open |
 | `stride_load_cycles` | at most 64 | 64 | CI | met |
 | `request_latency` | at most 7 cycles | 6 | CI | met |
 | `return_latency` | at most 7 cycles | 6 (6 with three waiters, R10) | CI | met |
 | store rate at the review's strides | four elements a cycle | 4.00 at all five | CI | met |
-| placed cells | about 50,000 | 94,298 instances at global route (14,396 hold buffers, 7,926 taps), 68,417 synthesised | pass 2 | open |
+| placed cells | about 50,000 | 89,985 instances at global route (9,959 hold buffers, 7,926 taps), 68,417 synthesised | pass 3 | open |
 | `MERGE_DEPTH` | 8 to 24, nearest 50,000 cells | 8 | `runs/01_merge_depth.rst` | set |
-| utilisation | 53% after clock tree and hold repair | 53% (20,029 um2 on the 158.436 x 237.870 um core) | pass 2 | met |
-| global-route overflow | none | 0, 29.78% usage, 1,020 mm | pass 2 | met |
+| utilisation | 53% after clock tree and hold repair | 52% (19,708 um2 on the 158.436 x 237.870 um core; the outline comes from the first pass's 19,997 um2) | pass 3 | within a point |
+| global-route overflow | none | 0, 30.19% usage, 1,030 mm | pass 3 | met |
 | detailed routing | no violation | 519 after iteration 7, 498 of them RECTONLY on clock trunks; stopped | pass 2 | open |
 | coverage (lines, branches) | 90% | 99.8%, 99.2% | CI | met |
 | mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 | CI | met |
@@ -65,11 +69,10 @@ mix, RC correlation, stage margins and the clock tree. Setup after the clock tre
 passes (run records 07 and 10).
 
 Open, in `signoff/pending`: the first full pass, which has not yet produced a routed database, GDS, views or a sign-off
-run; hold after the tree; the cell count (94,298 against about 50,000); and the locked cell figure, which states twice
-the requirement. Three flow changes wait for their first pass: the spacing-only trunk rule that should let detailed
-routing converge (record 10), the scan chains reordered by clock net, which cut the scan inputs below the hold margin
-from 5,065 to 820 on the second pass's tree before repair (record 09), and the hold repair on the routed database
-(`make eco`), tested so far only on ORFS's gcd design.
+run; hold after the tree; the cell count (89,985 against about 50,000); and the locked cell figure, which states twice
+the requirement. Two flow changes wait for their first routed pass: the spacing-only trunk rule that should let
+detailed routing converge (record 10) and the hold repair on the routed database (`make eco`), tested so far only on
+ORFS's gcd design. The CI sequence took about 50 minutes on this machine beside a flow run, against an aim of 20.
 
 ## Using it
 
