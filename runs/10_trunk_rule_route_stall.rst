@@ -96,5 +96,7 @@ Not run
 
 Fill, extraction, the GDS, the views, the full sign-off run and the project's checks on the final database. The
 route ECO (``make eco``) was tested only on gcd. The third pass, with the spacing-only trunk rule and the reordered
-scan chains (run record ``09_scan_order_by_clock_net``), passed global routing and was stopped in detailed routing at
-the landing.
+scan chains (run record ``09_scan_order_by_clock_net``), passed global routing. Its detailed routing, run at 14 threads
+on the global route of commit b9185f7, had 32,940 violations after iteration 0 (32 minutes) and no RECTONLY among
+them, against 35,366 with 1,434 RECTONLY in the second pass. It was stopped there at the landing, so whether the
+router now converges is still open.

@@ -17,8 +17,8 @@ the tree, repaired it and routed globally with no overflow and setup met against
 detailed routing on RECTONLY violations of the double-width clock trunks (519 violations after the router's eighth
 iteration, 498 of them on trunk nets) and was stopped (run record 10). The trunk rule is now double spacing alone
 (commit b9185f7). The third pass, at that commit, reordered the scan chains by clock net after the tree and took 9,959
-hold buffers against 14,396 (run record 09); it passed global routing and was stopped in detailed routing at this
-landing. Hold repair on the extracted routed database (`make eco`) has run only on ORFS's gcd design. The CI sequence
+hold buffers against 14,396 (run record 09); it passed global routing, and its detailed routing had no RECTONLY
+violation after the first iteration (32,940 in all) when it was stopped at this landing. Hold repair on the extracted routed database (`make eco`) has run only on ORFS's gcd design. The CI sequence
 passed on a clean clone of commit b9185f7 with an empty HOME ("3 passed, 0 failed"); later commits change only the tree
 stage and documents. The RTL is frozen at commit 89f69d9 (see below).
 
