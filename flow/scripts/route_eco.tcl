@@ -82,7 +82,28 @@ set arguments [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbo
 append_env_var arguments dbProcessNode -db_process_node 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route {*}$arguments
+# The router can stop on a pin without an access point (DRT-1231) on a net that was not touched. The nets named in
+# its message lose their wires too, and the route runs again.
+for {set attempt 1} {[catch {detailed_route {*}$arguments} message]} {incr attempt} {
+  set named 0
+  foreach word [regexp -all -inline {[^\s'"(),]+} $message] {
+    set net NULL
+    set term [$block findITerm $word]
+    if {$term ne "NULL"} {
+      set net [$term getNet]
+    } elseif {[set found [$block findNet $word]] ne "NULL"} {
+      set net $found
+    }
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr named
+    }
+  }
+  if {$named == 0 || $attempt >= 5} {
+    error "ECO detailed route failed: $message"
+  }
+  puts "ECO detailed route stopped ($message); $named named nets unrouted, routing again"
+}
 
 # antennas on the rerouted nets
 set rounds 0
