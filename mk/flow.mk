@@ -185,22 +185,24 @@ views: final
 # the scan shift simulation.
 OWN_CHECKS = $(OWN_CHECK_TARGETS) check-scan-shift
 
-# Every step runs whatever failed before it, so that one run gives the whole list of what is open.
+# Every step runs whatever failed before it, so that one run gives the whole list of what is open. The views and the
+# project's own checks read only the flow's results, so they run beside the sign-off run.
 signoff:
 	@mkdir -p build/signoff
 	@rm -f build/signoff/verdicts.txt
 	@record() { echo "$$1 $$2" >> build/signoff/verdicts.txt; }; \
 	if $(MAKE) --no-print-directory final > build/signoff/flow.log 2>&1; then record PASS flow; \
 	  else record FAIL "flow (build/signoff/flow.log)"; fi; \
-	if $(MAKE) --no-print-directory views > build/signoff/views.log 2>&1; then record PASS views; \
-	  else record FAIL "views (build/signoff/views.log)"; fi; \
+	( if $(MAKE) --no-print-directory views > build/signoff/views.log 2>&1; then record PASS views; \
+	  else record FAIL "views (build/signoff/views.log)"; fi ) & \
+	( for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then record PASS $$check; \
+	    else record FAIL "$$check (build/signoff/$$check.log)"; fi; \
+	  done ) & \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(NUM_CORES) > build/signoff/full.log 2>&1; \
 	verdict=$$(tail -n 1 build/signoff/full.log); \
 	case "$$verdict" in "SIGNOFF PASS"*) record PASS "signoff: $$verdict";; \
 	  *) record FAIL "signoff: $$verdict (build/signoff/full.log)";; esac; \
-	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then record PASS $$check; \
-	    else record FAIL "$$check (build/signoff/$$check.log)"; fi; \
-	done
+	wait
 	@cat build/signoff/verdicts.txt
 	@! grep -q '^FAIL' build/signoff/verdicts.txt
