@@ -87,6 +87,7 @@ export CTS_REPAIR_ITERATIONS = 400
 
 # routing
 export GRT_REPAIR_ITERATIONS = 200
+export GRT_HOLD_SETUP_MARGIN = 5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_finish.tcl
 export GLOBAL_ROUTE_SLACK_TCL = $(wildcard $(FLOW_SCRIPTS)/global_route_slack.tcl)

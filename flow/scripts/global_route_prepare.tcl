@@ -2,9 +2,25 @@
 source $::env(TECH_DIR)/margins.tcl
 set ::env(SETUP_SLACK_MARGIN) $setup_margin(grt)
 
+# Hold is repaired on placement estimates before the router runs, so that its buffers are routed with the rest. On
+# global-route parasitics each hold move took about 20 seconds. After global routing, the incremental route of 3,500
+# hold buffers took over 20 minutes against 6 for the whole design, and after detailed routing 2,180 took over two
+# hours. Hold buffers may take setup down to the margin below, which the setup repair after routing then restores.
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+estimate_parasitics -placement
+# From the tree's database the repair reached its limit of 5% of the cells (RSZ-0060, an error) with hold still short:
+# the limit is 10%, and a repair that stops on it leaves the rest to the route ECO.
+if {[catch {repair_timing -hold -setup_margin $::env(GRT_HOLD_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+      -max_buffer_percent 10 -verbose} message]} {
+  puts "hold repair before global routing stopped: $message"
+}
+detailed_placement
+
 # The stock step calls the repair helper without a bound: here it repairs setup alone, bounded like the clock tree
-# step. Hold is repaired after the tree. At global route each hold move took about 20 seconds, and the misses left
-# after the tree are into reg_clk, which its latency and the fast corner's copy of the slow latency cause.
+# step.
 if {[info procs ::repair_timing_helper_unbounded] eq ""} {
   rename ::repair_timing_helper ::repair_timing_helper_unbounded
   proc ::repair_timing_helper {args} {

@@ -25,17 +25,30 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
-# hold repair, with only new cells free to move
+# setup and hold repair, with only new and resized cells free to move
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
 global_route -start_incremental
+
+# Setup is repaired by sizing and pin swaps alone. Moves that insert buffers need global routes, which a loaded routed
+# database lacks, and stopped with RSZ-0074.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap -repair_tns 100 -verbose
+report_slack setup
+
 # Hold buffers may take setup slack down to the margin below, not to zero: the rerouted nets come out some picoseconds
 # away from the extracted figure the repair works on.
 repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -max_buffer_percent 5 -verbose
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 if {[catch {detailed_placement}]} {
   puts "ECO no room beside the locked cells, legalising with every cell free"
   foreach inst [$block getInsts] {
@@ -82,9 +95,14 @@ set arguments [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbo
 append_env_var arguments dbProcessNode -db_process_node 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+# With no cell added, moved or resized there is nothing to reroute.
+if {[dict size $nets] == 0} {
+  puts "ECO no net to reroute"
+}
+
 # The router can stop on a pin without an access point (DRT-1231) on a net that was not touched. The nets named in
 # its message lose their wires too, and the route runs again.
-for {set attempt 1} {[catch {detailed_route {*}$arguments} message]} {incr attempt} {
+for {set attempt 1} {[dict size $nets] > 0 && [catch {detailed_route {*}$arguments} message]} {incr attempt} {
   set named 0
   foreach word [regexp -all -inline {[^\s'"(),]+} $message] {
     set net NULL
