@@ -88,10 +88,6 @@ export CTS_REPAIR_ITERATIONS = 400
 # routing
 export GRT_REPAIR_ITERATIONS = 200
 export GRT_HOLD_SETUP_MARGIN = 5
-# Slew and load are repaired at global route with a fifth in hand: after extraction the fourth pass had 203 pins over
-# the library's 320 ps slew at SS, the worst in the store check, and one output over its capacitance limit.
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_finish.tcl
 export GLOBAL_ROUTE_SLACK_TCL = $(wildcard $(FLOW_SCRIPTS)/global_route_slack.tcl)

@@ -2,6 +2,12 @@
 source $::env(TECH_DIR)/margins.tcl
 set ::env(SETUP_SLACK_MARGIN) $setup_margin(grt)
 
+# Slew and load are repaired here with a fifth in hand: after extraction the fourth pass had 203 pins over the
+# library's 320 ps slew at SS, the worst in the store check, and one output over its capacitance limit. They are set
+# in this hook, not in the settings, since the earlier stages' repairs read the same variables.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
+
 # Hold is repaired on placement estimates before the router runs, so that its buffers are routed with the rest. On
 # global-route parasitics each hold move took about 20 seconds. After global routing, the incremental route of 3,500
 # hold buffers took over 20 minutes against 6 for the whole design, and after detailed routing 2,180 took over two
