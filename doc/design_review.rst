@@ -125,7 +125,8 @@ Protocol section.
      - minor
      - The core width is the square root of A / (0.53 x 1.5), with A the placed area of cells, taps and macros after
        the clock tree and hold repair, derived again at RTL freeze.
-     - the utilisation figure of the floorplan check
+     - the utilisation figure of the floorplan check, and ``make check-clock-tree`` after the tree: 51.80% in the
+       fourth pass (run record ``11_first_routed_pass``), outside its point and open
 
 Second review
 -------------

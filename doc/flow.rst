@@ -45,7 +45,8 @@ reruns the flow from global routing. Every run uses ``NUM_CORES`` threads, 8 unl
      - ``constraints/func.sdc``
      - ``4_cts.odb``
    * - ``make grt``
-     - global routing with repair and antenna repair (``global_route_prepare.tcl``, ``global_route_finish.tcl``)
+     - hold repair, global routing with repair and antenna repair (``global_route_prepare.tcl``,
+       ``global_route_finish.tcl``)
      - the scripts named
      - ``5_1_grt.odb``
    * - ``make route``
@@ -53,7 +54,8 @@ reruns the flow from global routing. Every run uses ``NUM_CORES`` threads, 8 unl
      -
      - ``5_2_route_drt.odb``
    * - ``make eco``
-     - extraction (``route_extract.tcl``), hold repair on the extracted slack and an incremental route (``route_eco.tcl``)
+     - extraction (``route_extract.tcl``), setup and hold repair on the extracted slack and an incremental route
+       (``route_eco.tcl``)
      - the scripts named
      - ``5_2_route.odb``
    * - ``make final``
@@ -322,29 +324,39 @@ on each driven macro input.
 Routing
 -------
 
-Signals route on M2 to M7 (``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``), with clocks from M4. Global routing repairs
-design rules, setup to ``setup_margin(grt)`` and antennas, and stops on any overflow, so detailed routing only
-starts from a routing without one. ``reports/.../5_1_grt_timing.rpt`` gives the slack after global routing.
+Signals route on M2 to M7 (``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``), with clocks from M4. Before the router
+runs, ``global_route_prepare.tcl`` repairs hold to ``HOLD_SLACK_MARGIN`` (15 ps) on placement estimates and legalises
+the new buffers, so that they are routed with the rest of the block. The repair may take setup down to
+``GRT_HOLD_SETUP_MARGIN`` (5 ps) and may add up to a tenth of the cells. If it stops on that limit (RSZ-0060) the flow
+goes on and leaves the rest to the ECO. Global routing then repairs design rules with a 20% margin on slew and
+capacitance, setup to ``setup_margin(grt)`` and antennas, and stops on any overflow, so detailed routing only starts
+from a routing without one. ``reports/.../5_1_grt_timing.rpt`` gives the slack after global routing.
 ``make flow-congestion`` draws the router's usage around the two tag-bank pairs (``tag_banks.png``), lists the gcells of
 that region from the fullest (``tag_banks.txt``) and keeps the router's table of each layer (``router_table.txt``).
 Detailed routing repairs antennas again.
 
-Hold repair at global route moved about three cells a minute, so the hold misses left after the tree are repaired on
-the routed database instead. ``make eco`` extracts the router's copy (``5_2_route_drt.odb``) in a session of its own,
-since the detailed router found most existing wires broken after extraction in the same session. ``route_eco.tcl``
-then reads the SPEF for each corner, locks every placed cell and inserts hold buffers to ``ECO_HOLD_MARGIN`` (5 ps),
-letting them take setup slack no lower than ``ECO_SETUP_MARGIN`` (10 ps). Only the new cells are legalised, unless
-there is no room beside the locked cells, when every cell is free. The wires of each net on a new or moved cell are
-removed, the incremental global route gives those nets guides, and the detailed router routes them and repairs
-antennas. The log's ``ECO before`` and ``ECO after`` lines give the slack at each corner on either side, and the
-result is ``5_2_route.odb``, which the final stage reads. Both corners are loaded, so the fast corner's hold into
-``reg_clk`` is judged with the slow latency up to the divider, as after the tree.
+Hold is not repaired on global-route parasitics, where each move took about 20 seconds, nor mainly after routing. In
+the fourth pass the ECO's 2,180 hold buffers cost an incremental global route of about 25 minutes and a detailed route
+that started over on the whole block (run record 11). ``make eco`` extracts the router's copy (``5_2_route_drt.odb``)
+in a session of its own, since the detailed router found most existing wires broken after extraction in the same
+session. ``route_eco.tcl`` then reads the SPEF for each corner and locks every placed cell. It repairs setup to
+``ECO_SETUP_MARGIN`` (10 ps) by sizing and pin swaps alone, since buffer moves need global routes, which a loaded
+routed database lacks (RSZ-0074). It then inserts hold buffers to ``ECO_HOLD_MARGIN`` (5 ps), letting them take setup
+slack no lower than ``ECO_SETUP_MARGIN``. Only new and resized cells are legalised, unless there is no room beside the
+locked cells, when every cell is free. The wires of each net on a new, resized or moved cell are removed, the
+incremental global route gives those nets guides, and the detailed router routes them and repairs antennas. If the
+router stops on a pin without an access point (DRT-1231), the nets its message names lose their wires too and it runs
+again, up to five times. With nothing changed the route is skipped. The log's ``ECO before``, ``ECO setup`` and
+``ECO after`` lines give the slack at each corner, and the result is ``5_2_route.odb``, which the final stage reads.
+Both corners are loaded, so the fast corner's hold into ``reg_clk`` is judged with the slow latency up to the divider,
+as after the tree.
 
 Final stage
 -----------
 
-Rows are filled with filler cells without decap, since decap cells placed after routing can break the spacing to the
-routed wires. The final report writes ``6_final.odb`` and ``6_final.def`` before extraction, which drops the router's
+The settings name LVT filler cells without decap, since decap cells placed after routing can break the spacing to
+the routed wires. The platform appends the SLVT list, decap cells included, to ``FILL_CELLS``, so the fourth pass
+placed SLVT decap cells as fill too. Its sign-off DRC passed with them. The final report writes ``6_final.odb`` and ``6_final.def`` before extraction, which drops the router's
 patches from the database. The platform gives M8 and M9 no resistance, and the grid's straps on them stop the drop
 analysis, so ``final_prepare.tcl`` applies the RC table's values for both layers first. ``final_timing.tcl`` reads the
 extracted SPEF for each corner separately and writes ``reports/.../6_final_timing.rpt``. The GDS has empty cells for

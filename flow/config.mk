@@ -99,7 +99,8 @@ export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
 
 # final
-# Fill has no decap cells: placed after routing, their metal can break the spacing to routed wires.
+# Fill names no decap cells, whose metal can break the spacing to routed wires. The platform appends the SLVT fill
+# list, decap cells included, and the fourth pass's sign-off DRC passed with them.
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_prepare.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl

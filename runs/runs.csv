@@ -18,3 +18,6 @@ pass2-route,093c66e,8,detailed route after iteration 7 (stopped),68417,,,,,,,519
 restitch-scratch,093c66e,8,tree without hold buffers and scan reordered,68417,,,,,,,,09_scan_order_by_clock_net.rst
 pass3-tree,b9185f7,8,tree with bounded repair and scan reordered,68417,,52,-24.3,-448.6,-36.8,,,09_scan_order_by_clock_net.rst
 pass3-grt,b9185f7,8,global route with setup repair,68417,89985,51.9,2.3,0,-62.6,0,,09_scan_order_by_clock_net.rst
+pass4-tree,9b81f26,8,tree with bounded repair and scan chains ending by their pins,68417,89712,52,-19.3,-426.3,-38.5,,,11_first_routed_pass.rst
+pass4-grt,9b81f26,8,global route with setup repair,68417,89926,52,-0.6,-0.6,-58.1,0,,11_first_routed_pass.rst
+pass4-route,9b81f26,8,detailed route then the final stage by hand; extracted slack,68417,89926,52,-20.0,-393.1,-51.3,,0,11_first_routed_pass.rst

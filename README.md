@@ -7,49 +7,59 @@ reorder buffer of eight 128x64 banks and is written to the register file eight e
 checked against a copy of the cache tags in four 256x128 banks, and a hit invalidates the cached line. The block is
 one flat level in ASAP7 at 940 ps (1.064 GHz) at the slow corner, with 12 SRAM macros.
 
-<img src="runs/place_f9ccf89.png" width="240" alt="placed design: reorder banks south-west, tag banks east">
+<img src="runs/route_pass4.png" width="240" alt="routed design of the fourth pass">
 
-The picture is the placed design of commit f9ccf89, with its scan chains stitched: the reorder banks as two columns in
-the south-west, the shadow-tag banks as two stacked pairs in the east.
+The picture is the routed design of the fourth pass (run record 11), M2 to M7: the reorder banks as two columns in the
+south-west, the shadow-tag banks as two stacked pairs in the east.
 
-**Status: not signed off.** No pass has yet reached a GDS. The second `make signoff` run, at commit 093c66e, built
-the tree, repaired it and routed globally with no overflow and setup met against the flow's margin, then stalled in
-detailed routing on RECTONLY violations of the double-width clock trunks (519 violations after the router's eighth
-iteration, 498 of them on trunk nets) and was stopped (run record 10). The trunk rule is now double spacing alone
-(commit b9185f7). The third pass, at that commit, reordered the scan chains by clock net after the tree and took 9,959
-hold buffers against 14,396 (run record 09); it passed global routing, and its detailed routing had no RECTONLY
-violation after the first iteration (32,940 in all) when it was stopped at this landing. Hold repair on the extracted routed database (`make eco`) has run only on ORFS's gcd design. The CI sequence
-passed on a clean clone of commit b9185f7 with an empty HOME ("3 passed, 0 failed"); later commits change only the tree
-stage and documents. The RTL is frozen at commit 89f69d9 (see below).
+**Status: not signed off.** The fourth pass is the first with a routed database, a GDS and a full `signoff run`. It
+was `make signoff` at commit 9b81f26 (ECO script of commit 229eea1): the tree, global routing with no overflow and
+detailed routing to zero violations in 2 hours 7 minutes. Its route ECO was stopped because its detailed route started
+over on the whole block, so the final stage was run by hand on the detailed router's database, which has no hold
+repair after the tree's. The sign-off run on that GDS says SIGNOFF FAIL (figures below). The flow now repairs hold
+before global routing, sizes for setup in the ECO and repairs slew with a margin (commits f94e306 to 0619fe5); none of
+that has run in a pass yet. The CI sequence passed on a clean clone of commit b9185f7 with an empty HOME ("3 passed, 0
+failed"); later commits change the flow after placement, the sign-off target and documents. The RTL is frozen at
+commit 89f69d9 (see below).
 
 ## Targets and results
 
-Figures come from the run named in each row. "pass 2" is the `make signoff` run at commit 093c66e (run record
-`runs/10_trunk_rule_route_stall.rst`) and "pass 3" the `make grt` run at commit b9185f7 (run record
-`runs/09_scan_order_by_clock_net.rst`), both read from their stage logs and reports. Both use the placement of commit
-0a58ec1, whose stage inputs are unchanged. "CI" is `bash .ci/run` on a clean clone of commit e7ed1fb ("3 passed, 0
-failed"), from which the bench figures come.
+"pass 4" is the run of run record `runs/11_first_routed_pass.rst`: `make signoff` at commit 9b81f26 through detailed
+routing, the final stage by hand on that route, then `signoff run signoff/vbe.toml` (report in
+`build/signoff/full`) and the project's own checks. "pass 3" is the `make grt` run at commit b9185f7 (run record 09).
+Both use the placement of commit 0a58ec1, whose stage inputs are unchanged. "CI" is `bash .ci/run` on a clean clone of
+commit e7ed1fb ("3 passed, 0 failed"), from which the bench figures come.
 
 | target | limit | result | run | state |
 |---|---|---|---|---|
 | core clock, SS 0.63 V 100 C, after placement | 940 ps, WNS no worse than -47 ps | -15.8 ps, TNS -1,394 ps, ideal clocks | pass 2 | met |
-| core clock, SS, after the clock tree | WNS 0 at sign-off | -24.3 ps after the tree's repair (`scan_out[7]`, whose chain now ends by its pin, not yet run); +2.3 ps at global route against the flow's 15 ps margin | pass 3 | met at global route, extraction not yet run |
-| hold after the tree | 0 at SS and FF | -62.6 ps at SS, -112.4 ps at FF at global route, left to `make eco` | pass 3 | open |
+| setup, func, SS | WNS 0 at sign-off | -20.0 ps, 58 endpoints (`u_addr_gen/lanes_addr[65]` to `u_merge_table/g_entry[6].sector[15]`); -0.6 ps at global route; +8.3 ps after sizing in a scratch ECO session | pass 4 | open |
+| hold, func, SS / TT / FF | 0 | -51.3 / -54.0 / -57.1 ps, 700 / 925 / 1,496 endpoints; no hold repair after the tree's | pass 4 | open |
+| slew and capacitance | Liberty's limits | 203 pins over 320 ps at SS, one output over its capacitance limit | pass 4 | open |
+| RTL against the final netlist (`rtl`) | every output and register | `rf_wr_mask[0]` and 945 registers differ; bit 0 of each slot's last-element mask is always 1, and synthesis made it a constant | pass 4 | open |
+| structure | listed exceptions only | 3 constant outputs and 37 unread inputs not yet listed | pass 4 | open |
+| equivalence, gate simulation, crossings, placement, macros, grid, power, DRC, mutants, coverage, bench | the specification's | passed | pass 4 | met |
 | `stride_load_cycles` | at most 64 | 64 | CI | met |
 | `request_latency` | at most 7 cycles | 6 | CI | met |
 | `return_latency` | at most 7 cycles | 6 (6 with three waiters, R10) | CI | met |
 | store rate at the review's strides | four elements a cycle | 4.00 at all five | CI | met |
-| placed cells | about 50,000 | 89,985 instances at global route (9,959 hold buffers, 7,926 taps), 68,417 synthesised | pass 3 | open |
+| placed cells | about 50,000 | 89,926 instances at global route (9,960 hold buffers, 7,926 taps), 68,417 synthesised | pass 4 | open |
 | `MERGE_DEPTH` | 8 to 24, nearest 50,000 cells | 8 | `runs/01_merge_depth.rst` | set |
-| utilisation | 53% after clock tree and hold repair | 52% (19,708 um2 on the 158.436 x 237.870 um core; the outline comes from the first pass's 19,997 um2) | pass 3 | within a point |
-| global-route overflow | none | 0, 30.19% usage, 1,030 mm | pass 3 | met |
-| detailed routing | no violation | 519 after iteration 7, 498 of them RECTONLY on clock trunks; stopped | pass 2 | open |
+| utilisation after the tree and hold repair | 53% within a point | 51.80% on the tree's database (`make check-clock-tree`) | pass 4 | open |
+| clock skew and insertion delay | measured | `clk` 91.3 ps skew, 340 to 431 ps at SS; `reg_clk` 3.1 ps, 388 to 391 ps | pass 4 | measured |
+| global-route overflow | none | 0, 30.24% usage, 1,033 mm | pass 4 | met |
+| detailed routing | no violation | 0 after iteration 5, 875.6 mm | pass 4 | met |
+| RC correlation | 90% of nets over 20 um within 12% | 30% (M3) to 48% (M5); capacitance is the spread | pass 4 | open |
+| stage margins | no endpoint that meets its margin fails after extraction | 45 of 27,207 fail, worst -20.0 ps | pass 4 | open |
 | coverage (lines, branches) | 90% | 99.8%, 99.2% | CI | met |
 | mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 | CI | met |
-| Vt mix | SLVT at most 32% | 0% SLVT at placement | `make check-vt-mix` on the placed database of f9ccf89 | met at placement |
-| four-state reset simulation | no control output unknown | 23 bits known for 600 cycles | `make check-reset` | met |
-| scan shift simulation | every chain | 8 chains of 1,497 to 1,498 flops flushed and captured | `make scan-shift` on the placed database of f9ccf89; on the reordered chains, run record 09 | met before routing |
-| clock skew and insertion delay, IR drop, RC correlation, stage margins, DRC, LVS, extracted timing | the specification's | no routed database yet | | open |
+| Vt mix | SLVT at most 32% | 1.85% | pass 4 | met |
+| four-state reset simulation | no control output unknown | 23 bits known for 600 cycles | pass 4 | met |
+| scan shift simulation | every chain | 8 chains of 1,497 to 1,498 flops flushed and captured on the routed database, in the order after the tree | pass 4 | met |
+| hand-off views | all | not written in pass 4 | | open |
+
+The sign-off run's LVS, parasitics, clocks, SDC, constrained-endpoint and exception checks had not finished when these
+figures were written (run record 11).
 
 ## RTL freeze
 
@@ -63,16 +73,19 @@ core in use, 158.436 x 237.870 um, is three sites narrower and gives 53.06%, so 
 Closed: the specification (`doc/`), the two protocol models (`make model`), the RTL of every unit at full size with
 the second review's five cases settled, the self-checking bench with twelve runs and a named case for each review
 finding and each model counterexample, mutants and coverage in CI, the technology set-up, constraints for both modes,
-the flow through global routing with its floorplan, macro, pin, grid, scan stitching and clock-gate splitting scripts,
-the floorplan and scan check, the scan shift simulation, the four-state reset simulation and the scripts for the Vt
-mix, RC correlation, stage margins and the clock tree. Setup after the clock tree closes at global route in both
-passes (run records 07 and 10).
+the flow from synthesis to a routed database with no routing violation, with its floorplan, macro, pin, grid, scan
+stitching and reordering and clock-gate splitting scripts, the floorplan and scan check, and the project's own checks.
+In the fourth pass's sign-off run, equivalence, gate simulation, crossings, placement, macros, the grid, power, IR
+drop and DRC passed.
 
-Open, in `signoff/pending`: the first full pass, which has not yet produced a routed database, GDS, views or a sign-off
-run; hold after the tree; the cell count (89,985 against about 50,000); and the locked cell figure, which states twice
-the requirement. Two flow changes wait for their first routed pass: the spacing-only trunk rule that should let
-detailed routing converge (record 10) and the hold repair on the routed database (`make eco`), tested so far only on
-ORFS's gcd design. The CI sequence took about 50 minutes on this machine beside a flow run, against an aim of 20.
+Open, in `signoff/pending`: a `make signoff` that runs unbroken to the views (the fourth pass's ECO was stopped and
+its final stage run by hand), setup (-20.0 ps) and hold (-57.1 ps at FF) at sign-off, slew after extraction, the RTL
+comparison (`rf_wr_mask[0]` and 945 registers), unlisted constant outputs and unread inputs, RC correlation, stage
+margins, utilisation after the tree (51.80%), the cell count (89,926 against about 50,000) and the locked cell
+figure, which states twice the requirement. The flow changes for the next pass (hold repair before global routing,
+setup sizing in the ECO, a 20% slew margin) have not yet run at full size. A detailed route of this block takes about
+2 hours at 14 threads and 35 GB, so only one runs at a time. The CI sequence took about 50 minutes on this machine
+beside a flow run, against an aim of 20.
 
 ## Using it
 
