@@ -126,7 +126,7 @@ modes and the SS, TT and FF corners. The groups below had finished when this rec
    * - group
      - result
    * - lock, size, design, bench, coverage, mutants, crossings, equiv, gatesim, placement, macros, grid, corners,
-       power, drc, ir, routing
+       power, drc, ir, routing, parasitics
      - passed
    * - antenna
      - not applicable (the kit has no antenna rules)
@@ -139,11 +139,14 @@ modes and the SS, TT and FF corners. The groups below had finished when this rec
    * - rtl
      - failed: ``rf_wr_mask[0]`` and the next states of 945 registers differ from the RTL
    * - structure
-     - failed: 3 constant outputs and 37 unread inputs not listed under ``[[allow]]``
+     - failed: 3 constant outputs and 37 unread inputs not listed under ``[[allow]]``. They are constant or unread by
+       the interface's design, and are now listed with their reasons (commit 3662791); ``signoff run --only
+       structure`` on the same netlist then passed, 7 of 7
 
-LVS, parasitics, clocks, sdc, constrained, exceptions, levels, goals, faults and record had not finished when this
-record was written; their timing audit on the extracted block had run for over half an hour on one thread. ``record``
-cannot pass until ``runs/signoff.csv`` has a row, which waits for settled figures.
+LVS, clocks, sdc, constrained, exceptions, levels, goals, faults and record had not printed a result after 70
+minutes, while two single-threaded timing audits on the extracted block (one a mode, at SS) were still running after
+50 minutes. The run was stopped there at the landing, so those checks have no result from this pass. ``record`` cannot
+pass until ``runs/signoff.csv`` has a row, which waits for settled figures.
 
 The ``rtl`` difference in ``rf_wr_mask[0]`` has a plain cause. Bit 0 of ``alloc_last_mask`` in the reorder buffer is
 always 1, so every slot's ``slot_last_mask`` bit 0 is written 1 and has no reset. Synthesis replaced those register

@@ -12,14 +12,17 @@ one flat level in ASAP7 at 940 ps (1.064 GHz) at the slow corner, with 12 SRAM m
 The picture is the routed design of the fourth pass (run record 11), M2 to M7: the reorder banks as two columns in the
 south-west, the shadow-tag banks as two stacked pairs in the east.
 
-**Status: not signed off.** The fourth pass is the first with a routed database, a GDS and a full `signoff run`. It
+**Status: not signed off.** The fourth pass is the first with a routed database, a GDS and a `signoff run` of every group. It
 was `make signoff` at commit 9b81f26 (ECO script of commit 229eea1): the tree, global routing with no overflow and
 detailed routing to zero violations in 2 hours 7 minutes. Its route ECO was stopped because its detailed route started
 over on the whole block, so the final stage was run by hand on the detailed router's database, which has no hold
-repair after the tree's. The sign-off run on that GDS says SIGNOFF FAIL (figures below). The flow now repairs hold
-before global routing, sizes for setup in the ECO and repairs slew with a margin (commits f94e306 to 0619fe5); none of
-that has run in a pass yet. The CI sequence passed on a clean clone of commit b9185f7 with an empty HOME ("3 passed, 0
-failed"); later commits change the flow after placement, the sign-off target and documents. The RTL is frozen at
+repair after the tree's. The sign-off run on that GDS failed slack, electrical and rtl, passed most other groups, and was stopped at the landing before its LVS and timing audits
+finished, so it has no verdict line. The flow now repairs hold before global routing, sizes for setup in the ECO and
+repairs slew with a margin (commits f94e306 to 0619fe5), and the sign-off configuration lists the block's constant
+outputs and unread inputs (commit 3662791); none of the flow changes has run in a pass yet. The CI sequence passed on a
+clean clone of commit b9185f7 with an empty HOME ("3 passed, 0 failed"). Later commits change the flow after placement,
+the sign-off configuration, the pending list and documents; with them, `signoff run --early` on the placed database
+gave SIGNOFF PARTIAL with 5 passed, as CI expects, but the whole CI sequence was not run again. The RTL is frozen at
 commit 89f69d9 (see below).
 
 ## Targets and results
@@ -37,8 +40,9 @@ commit e7ed1fb ("3 passed, 0 failed"), from which the bench figures come.
 | hold, func, SS / TT / FF | 0 | -51.3 / -54.0 / -57.1 ps, 700 / 925 / 1,496 endpoints; no hold repair after the tree's | pass 4 | open |
 | slew and capacitance | Liberty's limits | 203 pins over 320 ps at SS, one output over its capacitance limit | pass 4 | open |
 | RTL against the final netlist (`rtl`) | every output and register | `rf_wr_mask[0]` and 945 registers differ; bit 0 of each slot's last-element mask is always 1, and synthesis made it a constant | pass 4 | open |
-| structure | listed exceptions only | 3 constant outputs and 37 unread inputs not yet listed | pass 4 | open |
-| equivalence, gate simulation, crossings, placement, macros, grid, power, DRC, mutants, coverage, bench | the specification's | passed | pass 4 | met |
+| structure | listed exceptions only | 3 constant outputs and 37 unread inputs, now listed with reasons; `--only structure` on the same netlist passes | pass 4 | met |
+| equivalence, gate simulation, crossings, placement, macros, grid, power, IR drop, DRC, routing, parasitics, mutants, coverage, bench | the specification's | passed | pass 4 | met |
+| LVS, clocks, SDC, constrained endpoints, exceptions | the specification's | no result: the run was stopped at the landing after 70 minutes, its timing audits still running | pass 4 | open |
 | `stride_load_cycles` | at most 64 | 64 | CI | met |
 | `request_latency` | at most 7 cycles | 6 | CI | met |
 | `return_latency` | at most 7 cycles | 6 (6 with three waiters, R10) | CI | met |
@@ -58,8 +62,6 @@ commit e7ed1fb ("3 passed, 0 failed"), from which the bench figures come.
 | scan shift simulation | every chain | 8 chains of 1,497 to 1,498 flops flushed and captured on the routed database, in the order after the tree | pass 4 | met |
 | hand-off views | all | not written in pass 4 | | open |
 
-The sign-off run's LVS, parasitics, clocks, SDC, constrained-endpoint and exception checks had not finished when these
-figures were written (run record 11).
 
 ## RTL freeze
 
@@ -76,11 +78,11 @@ finding and each model counterexample, mutants and coverage in CI, the technolog
 the flow from synthesis to a routed database with no routing violation, with its floorplan, macro, pin, grid, scan
 stitching and reordering and clock-gate splitting scripts, the floorplan and scan check, and the project's own checks.
 In the fourth pass's sign-off run, equivalence, gate simulation, crossings, placement, macros, the grid, power, IR
-drop and DRC passed.
+drop, DRC, routing and parasitics passed.
 
 Open, in `signoff/pending`: a `make signoff` that runs unbroken to the views (the fourth pass's ECO was stopped and
 its final stage run by hand), setup (-20.0 ps) and hold (-57.1 ps at FF) at sign-off, slew after extraction, the RTL
-comparison (`rf_wr_mask[0]` and 945 registers), unlisted constant outputs and unread inputs, RC correlation, stage
+comparison (`rf_wr_mask[0]` and 945 registers), LVS and the timing audits (no result yet), RC correlation, stage
 margins, utilisation after the tree (51.80%), the cell count (89,926 against about 50,000) and the locked cell
 figure, which states twice the requirement. The flow changes for the next pass (hold repair before global routing,
 setup sizing in the ECO, a 20% slew margin) have not yet run at full size. A detailed route of this block takes about
