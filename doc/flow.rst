@@ -171,9 +171,18 @@ Synthesis
 
 Synthesis is hierarchical (``SYNTH_HIERARCHICAL = 1``, ``SYNTH_MINIMUM_KEEP_SIZE = 0``), so every unit keeps its
 cells and its name, and ``synth_stat.txt`` gives the cell count of each unit. It runs at the slow corner
-(``CORNER = WC``), with the stock adder map removed (``ADDER_MAP_FILE`` empty) and ``SYNTH_ARGS = -noabc``, which let
-Yosys build fast adders and leave the mapping to the final ABC run at the clock period. The RTL is read by
-``read_slang``.
+(``CORNER = WC``), with the stock adder map removed (``ADDER_MAP_FILE`` empty), so that Yosys builds fast adders. The
+RTL is read by ``read_slang``.
+
+``synth.tcl`` writes out the steps of Yosys's ``synth`` script instead of calling it. The steps run no ABC of their
+own, so the mapping is left to the final ABC run at the clock period. Two options differ from the stock ones. Every
+optimisation keeps don't-care values (``-keepdc``), and no register is moved into a memory read port (``-nordff``).
+The default steps use the unknown power-up value of a flop without reset: they merge such flops when their inputs are
+the same, replace one that is always loaded with a constant by that constant, and fold a read address register into
+the read port, where it comes back as an unnamed copy. The sign-off comparison with the RTL starts both designs from
+matching states, so it finds no partner for these flops, and every register that they feed then differs. On the frozen
+RTL the change keeps 60 flops and removes 8 copies. It gives 68,148 cells and 17,081 um2 against 68,417 cells and
+17,101 um2, because the logic is mapped from a slightly different start.
 
 Yosys's ``clockgate`` runs ahead of flop mapping. Every set of at least eight flops that share a clock and an enable
 gets one ``ICGx1_ASAP7_75t_L``, with its test enable tied low for the moment. Flops then map to ``DFFHQNx1`` (the

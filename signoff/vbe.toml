@@ -51,16 +51,6 @@ what = "unread_input"
 names = ["vc_evict_line[10]", "vc_evict_line[11]", "vc_evict_line[12]", "vc_evict_line[13]", "vc_evict_line[14]", "vc_evict_line[15]", "vc_evict_line[16]", "vc_evict_line[17]", "vc_evict_line[18]", "vc_evict_line[19]", "vc_evict_line[20]", "vc_evict_line[21]", "vc_evict_line[22]", "vc_evict_line[23]", "vc_evict_line[24]", "vc_evict_line[25]", "vc_evict_line[26]", "vc_evict_line[27]", "vc_evict_line[28]", "vc_evict_line[29]", "vc_evict_line[30]", "vc_evict_line[31]", "vc_evict_line[32]", "vc_evict_line[33]", "vc_evict_line[34]", "vc_evict_line[35]", "vc_evict_line[36]", "vc_evict_line[37]", "vc_evict_line[38]", "vc_evict_line[39]", "vc_evict_line[40]"]
 reason = "An evict names its way, so the store check reads only the line's index bits [9:0] to find the tag-bank row; the tag bits are not compared."
 
-[[allow]]
-what = "constant_output"
-names = ["cfg_bresp[0]", "cfg_rresp[0]"]
-reason = "The register block answers only OKAY (0) or SLVERR (2), so bit 0 of both responses is always 0."
-
-[[allow]]
-what = "constant_output"
-names = ["rf_wr_mask[0]"]
-reason = "Every register-file write of the reorder buffer holds element 0 of its row, so bit 0 of the write mask is always 1 and synthesis made it a constant."
-
 [power]
 workload = "test=workload"
 from_ns = "sustain_start_ns"

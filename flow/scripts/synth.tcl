@@ -2,18 +2,51 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# The steps of Yosys's synth script are written out so that they keep don't-care values (-keepdc), among them the
+# power-up value of a flop without reset, and move no register into a memory read port (-nordff). Otherwise such
+# flops are merged when they share their inputs, replaced by the constant they are always loaded with, or copied into
+# a read port, and the RTL comparison at sign-off, which starts both designs from matching states, can partner none.
+proc coarse_synthesis {} {
+  yosys proc
+  check
+  opt_expr -keepdc
+  opt_clean
+  check
+  opt -nodffe -nosdff -keepdc
+  fsm
+  opt -keepdc
+  wreduce -keepdc
+  peepopt
+  opt_clean
+  alumacc
+  share
+  opt -keepdc
+  memory -nomap -nordff
+  opt_clean
+}
+
 # coarse synthesis, keeping every unit as a module
-set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -run :fine
+hierarchy -check
+coarse_synthesis
 convert_liberty_areas
 keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
-synth -flatten -run coarse:fine {*}$synth_args
-synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+flatten
+coarse_synthesis
+
+# fine synthesis, leaving the mapping to the final ABC run
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast -keepdc
+hierarchy -check -top $::env(DESIGN_NAME)
+stat
+check
 
 chformal -remove
 delete t:\$print
 renames -wire
-opt -purge
+opt -purge -keepdc
 
 # latches
 techmap -map $::env(LATCH_MAP_FILE)

@@ -18,8 +18,8 @@ detailed routing to zero violations in 2 hours 7 minutes. Its route ECO was stop
 over on the whole block, so the final stage was run by hand on the detailed router's database, which has no hold
 repair after the tree's. The sign-off run on that GDS failed slack, electrical and rtl, passed most other groups, and was stopped at the landing before its LVS and timing audits
 finished, so it has no verdict line. The flow now repairs hold before global routing, sizes for setup in the ECO and
-repairs slew with a margin (commits f94e306 to 0619fe5), and the sign-off configuration lists the block's constant
-outputs and unread inputs (commit 3662791); none of the flow changes has run in a pass yet. The CI sequence passed on a
+repairs slew with a margin (commits f94e306 to 0619fe5), and the sign-off configuration lists the block's unread
+inputs (commit 3662791); none of the flow changes has run in a pass yet. The CI sequence passed on a
 clean clone of commit b9185f7 with an empty HOME ("3 passed, 0 failed"). Later commits change the flow after placement,
 the sign-off configuration, the pending list and documents; with them, `signoff run --early` on the placed database
 gave SIGNOFF PARTIAL with 5 passed, as CI expects, but the whole CI sequence was not run again. The RTL is frozen at
@@ -39,8 +39,8 @@ commit e7ed1fb ("3 passed, 0 failed"), from which the bench figures come.
 | setup, func, SS | WNS 0 at sign-off | -20.0 ps, 58 endpoints (`u_addr_gen/lanes_addr[65]` to `u_merge_table/g_entry[6].sector[15]`); -0.6 ps at global route; +8.3 ps after sizing in a scratch ECO session | pass 4 | open |
 | hold, func, SS / TT / FF | 0 | -51.3 / -54.0 / -57.1 ps, 700 / 925 / 1,496 endpoints; no hold repair after the tree's | pass 4 | open |
 | slew and capacitance | Liberty's limits | 203 pins over 320 ps at SS, one output over its capacitance limit | pass 4 | open |
-| RTL against the final netlist (`rtl`) | every output and register | `rf_wr_mask[0]` and 945 registers differ; bit 0 of each slot's last-element mask is always 1, and synthesis made it a constant | pass 4 | open |
-| structure | listed exceptions only | 3 constant outputs and 37 unread inputs, now listed with reasons; `--only structure` on the same netlist passes | pass 4 | met |
+| RTL against the final netlist (`rtl`) | every output and register | `rf_wr_mask[0]` and 945 registers differ, through 53 flops without reset that synthesis merged, tied to a constant or copied; with `-keepdc` and `-nordff` the synthesised netlist passes, 12,033 of 12,033 registers (run record 12) | pass 4 | open |
+| structure | listed exceptions only | 37 unread inputs, listed with reasons; the 3 constant outputs of pass 4 are flops after the synthesis change, and their entries are removed | pass 4 | open |
 | equivalence, gate simulation, crossings, placement, macros, grid, power, IR drop, DRC, routing, parasitics, mutants, coverage, bench | the specification's | passed | pass 4 | met |
 | LVS, clocks, SDC, constrained endpoints, exceptions | the specification's | no result: the run was stopped at the landing after 70 minutes, its timing audits still running | pass 4 | open |
 | `stride_load_cycles` | at most 64 | 64 | CI | met |
@@ -82,12 +82,12 @@ drop, DRC, routing and parasitics passed.
 
 Open, in `signoff/pending`: a `make signoff` that runs unbroken to the views (the fourth pass's ECO was stopped and
 its final stage run by hand), setup (-20.0 ps) and hold (-57.1 ps at FF) at sign-off, slew after extraction, the RTL
-comparison (`rf_wr_mask[0]` and 945 registers), LVS and the timing audits (no result yet), RC correlation, stage
-margins, utilisation after the tree (51.80%), the cell count (89,926 against about 50,000) and the locked cell
-figure, which states twice the requirement. The flow changes for the next pass (hold repair before global routing,
-setup sizing in the ECO, a 20% slew margin) have not yet run at full size. A detailed route of this block takes about
-2 hours at 14 threads and 35 GB, so only one runs at a time. The CI sequence took about 50 minutes on this machine
-beside a flow run, against an aim of 20.
+comparison and the structure check until a pass runs with the synthesis change of run record 12, LVS and the timing
+audits (no result yet), RC correlation, stage margins, utilisation after the tree (51.80%), the cell count (89,926
+against about 50,000) and the locked cell figure, which states twice the requirement. The flow changes for the next
+pass (hold repair before global routing, setup sizing in the ECO, a 20% slew margin) have not yet run at full size. A
+detailed route of this block takes about 2 hours at 14 threads and 35 GB, so only one runs at a time. The CI sequence
+took about 50 minutes on this machine beside a flow run, against an aim of 20.
 
 ## Using it
 
