@@ -21,3 +21,4 @@ pass3-grt,b9185f7,8,global route with setup repair,68417,89985,51.9,2.3,0,-62.6,
 pass4-tree,9b81f26,8,tree with bounded repair and scan chains ending by their pins,68417,89712,52,-19.3,-426.3,-38.5,,,11_first_routed_pass.rst
 pass4-grt,9b81f26,8,global route with setup repair,68417,89926,52,-0.6,-0.6,-58.1,0,,11_first_routed_pass.rst
 pass4-route,9b81f26,8,detailed route then the final stage by hand; extracted slack,68417,89926,52,-20.0,-393.1,-51.3,,0,11_first_routed_pass.rst
+synth-keepdc,8c15f1a,8,synthesis only; rtl check on its netlist passed,68148,,,,,,,,12_rtl_register_partners.rst
