@@ -193,7 +193,13 @@ source $::env(TECH_DIR)/margins.tcl
 set ::env(SETUP_SLACK_MARGIN) $setup_margin(cts)
 # Setup repair is bounded: past a few hundred moves it spends minutes a move on the total slack and no longer moves
 # the worst endpoint, and the remaining paths are left to the next stages and to the reports.
+# The platform's *xp* pattern bars the HB delay cells. Hold repair takes them here and before global routing, since
+# HB4xp67 gives about three buffers' delay in one cell: with buffers alone, the fifth pass's 8,053 hold buffers before
+# global routing left an overflow that 30 extra router iterations did not remove.
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
+unset_dont_use $delay_cells
 repair_timing_helper -max_iterations $::env(CTS_REPAIR_ITERATIONS)
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -19,10 +19,14 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 estimate_parasitics -placement
 # From the tree's database the repair reached its limit of 5% of the cells (RSZ-0060, an error) with hold still short:
 # the limit is 10%, and a repair that stops on it leaves the rest to the route ECO.
+# The HB delay cells are free for this repair alone, as in the tree step.
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
+unset_dont_use $delay_cells
 if {[catch {repair_timing -hold -setup_margin $::env(GRT_HOLD_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
       -max_buffer_percent 10 -verbose} message]} {
   puts "hold repair before global routing stopped: $message"
 }
+set_dont_use $delay_cells
 detailed_placement
 
 # The stock step calls the repair helper without a bound: here it repairs setup alone, bounded like the clock tree
