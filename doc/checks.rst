@@ -46,7 +46,7 @@ time-out is a failure and never a pass. The log of each check is in ``build/chec
      - utilisation after the clock tree and hold repair, and skew and insertion delay of ``clk`` and ``reg_clk`` at
        SS and FF
      - utilisation of 53% within one point
-     - ``4_cts.odb`` and ``4_cts.sdc``
+     - ``5_1_grt.odb`` and ``5_1_grt.sdc``
    * - ``check-cases``
      -
      - every bad case in ``tests/cases``
@@ -129,7 +129,9 @@ Clock tree and utilisation
 --------------------------
 
 ``flow/check/clock_tree.tcl`` runs once with the slow corner and once with the fast one, on the database after the
-clock tree and hold repair, with its clocks propagated and placement parasitics (or ``CLOCK_TREE_SPEF``). The
+clock tree and hold repair, with its clocks propagated and placement parasitics (or ``CLOCK_TREE_SPEF``). The last
+hold repair runs in the global-route step ahead of the router, so that database is ``5_1_grt.odb``. The tree itself
+is unchanged from ``4_cts.odb``. The
 utilisation is the area of cells, taps and macros, without fill and decap, over the core area. The specification
 sizes the outline for 53%, so the check allows one point either side, beyond which the outline must be derived again
 from the measured area.

@@ -17,8 +17,10 @@ GLOBAL_ROUTE_SPEF ?= $(FLOW_RESULTS)/5_global_route_slow.spef
 RC_TABLE ?= $(TECH_BUILD)/rc.tcl
 GLOBAL_ROUTE_SLACK ?= $(FLOW_REPORTS)/5_global_route_slack.txt
 STAGE_MARGINS ?= $(TECH_BUILD)/margins.tcl
-CLOCK_TREE_DB ?= $(FLOW_RESULTS)/4_cts.odb
-CLOCK_TREE_SDC ?= $(FLOW_RESULTS)/4_cts.sdc
+# The last hold repair runs in the global-route step ahead of the router, so its database is the one after the tree
+# and hold repair.
+CLOCK_TREE_DB ?= $(FLOW_RESULTS)/5_1_grt.odb
+CLOCK_TREE_SDC ?= $(FLOW_RESULTS)/5_1_grt.sdc
 CLOCK_TREE_SPEF ?=
 
 # given files that replace a step: the routed lengths of each net, the extracted slack of each endpoint
