@@ -326,6 +326,12 @@ mean clock arrival, and repeats the false setup path from ``scan_en``. It then r
 ``setup_margin(cts)`` on the worst tenth of the violating endpoints (``TNS_END_PERCENT``) and hold to
 ``HOLD_SLACK_MARGIN`` (15 ps) at both corners, and legalises. Repair of every endpoint took over 30 minutes on a
 design whose worst paths wait for an RTL fix.
+Both hold repairs, this one and the one before global routing, may use the LVT delay cells ``HB1xp67`` to
+``HB4xp67``, which the platform's ``*xp*`` pattern otherwise bars, and bar them again afterwards. ``HB4xp67`` gives
+about three ``BUFx2`` delays at FF in one cell. With buffers alone the fifth pass added 8,053 hold buffers before global
+routing and the router could not remove the overflow; with the delay cells the sixth pass needed 1,947 in the tree
+step and 252 before global routing, and routed without overflow (run record 13). A delay cell can be too slow for a
+path's setup margin where a buffer is not, so a few endpoints stay short (RSZ-0064) and are left to the ECO.
 ``reports/.../4_cts_repair.rpt`` gives the worst and total slack of both checks at each corner after the repair. The
 hold buffers on the macro inputs (about 50 ps of hold at every corner) fit in the floorplan's allowance of five buffers
 on each driven macro input.

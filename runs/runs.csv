@@ -22,3 +22,7 @@ pass4-tree,9b81f26,8,tree with bounded repair and scan chains ending by their pi
 pass4-grt,9b81f26,8,global route with setup repair,68417,89926,52,-0.6,-0.6,-58.1,0,,11_first_routed_pass.rst
 pass4-route,9b81f26,8,detailed route then the final stage by hand; extracted slack,68417,89926,52,-20.0,-393.1,-51.3,,0,11_first_routed_pass.rst
 synth-keepdc,8c15f1a,8,synthesis only; rtl check on its netlist passed,68148,,,,,,,,12_rtl_register_partners.rst
+pass5-grt,c56ecc0,8,hold repair before global routing with buffers alone; global route stopped with overflow,68417,,,,,,overflow,,13_hold_delay_cells.rst
+hold-delay-cells-scratch,7adcd03,8,hold repair with delay cells on the fourth pass's tree,68417,,,-19.3,,-11.1,,,13_hold_delay_cells.rst
+pass6-tree,7adcd03,8,tree with bounded repair and delay cells for hold,68148,,52,-19.5,-344.5,-79.0,,,13_hold_delay_cells.rst
+pass6-grt,7adcd03,8,global route with hold repair before it and setup repair,68148,86967,52.00,-11.9,-59.5,-25.4,0,,13_hold_delay_cells.rst
