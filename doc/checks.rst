@@ -108,7 +108,10 @@ have no global-route estimate (nets added after global routing), which are not j
 share within 12% for capacitance and resistance apart, their median error and the five worst nets. It also gives the
 median error of the RC table (``RC_TABLE``, the flow's ``build/tech/rc.tcl``) applied to each net's routed length on
 every layer and its vias. That figure leaves out the difference between the global route and the detailed route, and
-is what a refit of the table's track shares starts from. It is not judged.
+is what a refit of the table's track shares starts from. The log also gives, for each group, the largest share of
+nets within 12% in capacitance that a single capacitance scale for the layer could reach on those routed lengths, with
+that scale. It bounds what any per-layer table can reach, since the rest of the error is coupling that varies from
+net to net. Neither figure is judged.
 
 Stage margins
 -------------

@@ -173,9 +173,14 @@ for main in sorted(groups, key=layers.index):
     within_r = sum(abs(row[2]) <= TOLERANCE for row in rows) / len(rows)
     within = sum(abs(row[1]) <= TOLERANCE and abs(row[2]) <= TOLERANCE for row in rows) / len(rows)
     median = [100 * statistics.median(row[column] for row in rows) for column in (1, 2, 3, 4)]
+    # The spread alone: the table on the routed wires, with the one capacitance scale for this layer that puts the
+    # most nets within the tolerance.
+    best_share, best_scale = max((sum(abs((1 + row[3]) * scale / 100 - 1) <= TOLERANCE for row in rows) / len(rows),
+                                  scale / 100) for scale in range(50, 201))
     print(f"{main}: {len(rows)} nets, {100 * within:.1f}% within 12% in both, capacitance {100 * within_c:.1f}% "
           f"(median error {median[0]:+.1f}%), resistance {100 * within_r:.1f}% (median error {median[1]:+.1f}%); "
-          f"the RC table on the routed wires, median error capacitance {median[2]:+.1f}%, resistance {median[3]:+.1f}%")
+          f"the RC table on the routed wires, median error capacitance {median[2]:+.1f}%, resistance {median[3]:+.1f}%, "
+          f"at best {100 * best_share:.1f}% within 12% in capacitance with a scale of {best_scale:.2f}")
     for net, c, r, _, _ in sorted(rows, key=lambda row: -max(abs(row[1]), abs(row[2])))[:5]:
         print(f"  {net}: capacitance {100 * c:+.1f}%, resistance {100 * r:+.1f}%")
     figures.append(f"{main} {100 * within:.1f}% of {len(rows)}")

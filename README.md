@@ -12,32 +12,33 @@ one flat level in ASAP7 at 940 ps (1.064 GHz) at the slow corner, with 12 SRAM m
 The picture is the routed design of the fourth pass (run record 11), M2 to M7: the reorder banks as two columns in the
 south-west, the shadow-tag banks as two stacked pairs in the east.
 
-**Status: not signed off.** The fourth pass is the first with a routed database, a GDS and a `signoff run` of every group. It
-was `make signoff` at commit 9b81f26 (ECO script of commit 229eea1): the tree, global routing with no overflow and
-detailed routing to zero violations in 2 hours 7 minutes. Its route ECO was stopped because its detailed route started
-over on the whole block, so the final stage was run by hand on the detailed router's database, which has no hold
-repair after the tree's. The sign-off run on that GDS failed slack, electrical and rtl, passed most other groups, and was stopped at the landing before its LVS and timing audits
-finished, so it has no verdict line. The flow now repairs hold before global routing, sizes for setup in the ECO and
-repairs slew with a margin (commits f94e306 to 0619fe5), and the sign-off configuration lists the block's unread
-inputs (commit 3662791); none of the flow changes has run in a pass yet. The CI sequence passed on a
-clean clone of commit b9185f7 with an empty HOME ("3 passed, 0 failed"). Later commits change the flow after placement,
-the sign-off configuration, the pending list and documents; with them, `signoff run --early` on the placed database
-gave SIGNOFF PARTIAL with 5 passed, as CI expects, but the whole CI sequence was not run again. The RTL is frozen at
-commit 89f69d9 (see below).
+**Status: not signed off.** The fourth pass (commit 9b81f26, run record 11) is the only one so far with a routed
+database, a GDS and a `signoff run` of every group. Its route ECO was stopped and its final stage run by hand, and its
+sign-off run failed slack, electrical, rtl and structure and was stopped at the landing without a verdict line. Since
+then synthesis keeps the flops without reset that the RTL comparison could not partner (run record 12; the `rtl`
+check passes on that synthesis), and hold repair uses the library's delay cells (run record 13). The fifth pass
+(commit c56ecc0) was stopped in global routing, whose overflow its 8,053 hold buffers had caused. The sixth pass,
+`make signoff` started at commit d1e50d5 with the stages from the tree on at commit 7adcd03, rebuilt every stage from
+the new synthesis: 1,947 and 252 hold cells, global routing with no overflow, setup -11.9 ps at global route, and the
+utilisation target met (52.00%). It was in detailed routing at the landing, so it has no ECO, GDS or sign-off run yet.
+The CI sequence passed on a clean clone of commit 9bd4fb9 with an empty HOME ("3 passed, 0 failed", about 42
+minutes beside the flow run). The RTL is frozen at commit 89f69d9 (see below).
 
 ## Targets and results
 
 "pass 4" is the run of run record `runs/11_first_routed_pass.rst`: `make signoff` at commit 9b81f26 through detailed
 routing, the final stage by hand on that route, then `signoff run signoff/vbe.toml` (report in
 `build/signoff/full`) and the project's own checks. "pass 3" is the `make grt` run at commit b9185f7 (run record 09).
-Both use the placement of commit 0a58ec1, whose stage inputs are unchanged. "CI" is `bash .ci/run` on a clean clone of
-commit e7ed1fb ("3 passed, 0 failed"), from which the bench figures come.
+Both use the placement of commit 0a58ec1, whose stage inputs are unchanged. "pass 6" is `make signoff` started at
+commit d1e50d5, with the tree and global-route steps of commit 7adcd03, up to global routing (run record 13), and
+`make check-clock-tree` on its global-route database. "CI" is `bash .ci/run` on a clean clone of commit 9bd4fb9
+("3 passed, 0 failed"), from which the bench figures come.
 
 | target | limit | result | run | state |
 |---|---|---|---|---|
 | core clock, SS 0.63 V 100 C, after placement | 940 ps, WNS no worse than -47 ps | -15.8 ps, TNS -1,394 ps, ideal clocks | pass 2 | met |
-| setup, func, SS | WNS 0 at sign-off | -20.0 ps, 58 endpoints (`u_addr_gen/lanes_addr[65]` to `u_merge_table/g_entry[6].sector[15]`); -0.6 ps at global route; +8.3 ps after sizing in a scratch ECO session | pass 4 | open |
-| hold, func, SS / TT / FF | 0 | -51.3 / -54.0 / -57.1 ps, 700 / 925 / 1,496 endpoints; no hold repair after the tree's | pass 4 | open |
+| setup, func, SS | WNS 0 at sign-off | -20.0 ps, 58 endpoints (`u_addr_gen/lanes_addr[65]` to `u_merge_table/g_entry[6].sector[15]`); -0.6 ps at global route; +8.3 ps after sizing in a scratch ECO session. Pass 6: -11.9 ps at global route, 13 endpoints (`u_mem_issue` clock-gate enables) | pass 4, pass 6 | open |
+| hold, func, SS / TT / FF | 0 | -51.3 / -54.0 / -57.1 ps, 700 / 925 / 1,496 endpoints; no hold repair after the tree's. Pass 6: -3.9 ps at SS and -25.4 ps at FF at global route, before the route ECO | pass 4, pass 6 | open |
 | slew and capacitance | Liberty's limits | 203 pins over 320 ps at SS, one output over its capacitance limit | pass 4 | open |
 | RTL against the final netlist (`rtl`) | every output and register | `rf_wr_mask[0]` and 945 registers differ, through 53 flops without reset that synthesis merged, tied to a constant or copied; with `-keepdc` and `-nordff` the synthesised netlist passes, 12,033 of 12,033 registers (run record 12) | pass 4 | open |
 | structure | listed exceptions only | 37 unread inputs, listed with reasons; the 3 constant outputs of pass 4 are flops after the synthesis change, and their entries are removed | pass 4 | open |
@@ -47,11 +48,11 @@ commit e7ed1fb ("3 passed, 0 failed"), from which the bench figures come.
 | `request_latency` | at most 7 cycles | 6 | CI | met |
 | `return_latency` | at most 7 cycles | 6 (6 with three waiters, R10) | CI | met |
 | store rate at the review's strides | four elements a cycle | 4.00 at all five | CI | met |
-| placed cells | about 50,000 | 89,926 instances at global route (9,960 hold buffers, 7,926 taps), 68,417 synthesised | pass 4 | open |
+| placed cells | about 50,000 | 86,967 instances at global route (2,199 hold cells), 68,148 synthesised | pass 6 | open |
 | `MERGE_DEPTH` | 8 to 24, nearest 50,000 cells | 8 | `runs/01_merge_depth.rst` | set |
-| utilisation after the tree and hold repair | 53% within a point | 51.80% on the tree's database (`make check-clock-tree`) | pass 4 | open |
-| clock skew and insertion delay | measured | `clk` 91.3 ps skew, 340 to 431 ps at SS; `reg_clk` 3.1 ps, 388 to 391 ps | pass 4 | measured |
-| global-route overflow | none | 0, 30.24% usage, 1,033 mm | pass 4 | met |
+| utilisation after the tree and hold repair | 53% within a point | 52.00% on the global-route database, after the last hold repair (`make check-clock-tree`) | pass 6 | met |
+| clock skew and insertion delay | measured | `clk` 80.9 ps skew, 343.1 to 424.0 ps at SS, 66.1 ps at FF; `reg_clk` 3.6 ps, 406.0 to 409.6 ps at SS | pass 6 | measured |
+| global-route overflow | none | 0, 30.56% usage, 1,041 mm | pass 6 | met |
 | detailed routing | no violation | 0 after iteration 5, 875.6 mm | pass 4 | met |
 | RC correlation | 90% of nets over 20 um within 12% | 30% (M3) to 48% (M5); capacitance is the spread | pass 4 | open |
 | stage margins | no endpoint that meets its margin fails after extraction | 45 of 27,207 fail, worst -20.0 ps | pass 4 | open |
@@ -70,6 +71,11 @@ test, named in its commit message. The area A measured after the clock tree and 
 (cells, taps and macros). The outline that 53% gives is a core of 158.598 x 237.870 um (2,937 sites by 881 rows). The
 core in use, 158.436 x 237.870 um, is three sites narrower and gives 53.06%, so it stays.
 
+The synthesis change of run record 12 (commit 8c15f1a) leaves the RTL as it is. The floorplan step sizes the core from
+its own area estimate, which for the new netlist gives 159.084 x 238.680 um. The sixth pass measured A = 19,745 um2
+after the tree and hold repair, 52.00% of that core. The outline that 53% gives for this A is 157.6 x 236.4 um, within
+a point of the core in use, so the core stays.
+
 ## What is closed and what is open
 
 Closed: the specification (`doc/`), the two protocol models (`make model`), the RTL of every unit at full size with
@@ -80,14 +86,18 @@ stitching and reordering and clock-gate splitting scripts, the floorplan and sca
 In the fourth pass's sign-off run, equivalence, gate simulation, crossings, placement, macros, the grid, power, IR
 drop, DRC, routing and parasitics passed.
 
+The utilisation after the tree and hold repair (52.00%) and global routing without overflow are met in the sixth
+pass, whose hold repair before global routing now runs with the library's delay cells.
+
 Open, in `signoff/pending`: a `make signoff` that runs unbroken to the views (the fourth pass's ECO was stopped and
-its final stage run by hand), setup (-20.0 ps) and hold (-57.1 ps at FF) at sign-off, slew after extraction, the RTL
-comparison and the structure check until a pass runs with the synthesis change of run record 12, LVS and the timing
-audits (no result yet), RC correlation, stage margins, utilisation after the tree (51.80%), the cell count (89,926
-against about 50,000) and the locked cell figure, which states twice the requirement. The flow changes for the next
-pass (hold repair before global routing, setup sizing in the ECO, a 20% slew margin) have not yet run at full size. A
-detailed route of this block takes about 2 hours at 14 threads and 35 GB, so only one runs at a time. The CI sequence
-took about 50 minutes on this machine beside a flow run, against an aim of 20.
+its final stage run by hand, the fifth stopped in global routing, the sixth was in detailed routing at the landing),
+setup and hold at sign-off (-20.0 and -57.1 ps in the fourth pass, -11.9 and -25.4 ps at the sixth pass's global
+route), slew after extraction, the RTL comparison and the structure check until a pass with the synthesis change of
+run record 12 reaches sign-off, LVS and the timing audits (no result yet), RC correlation, stage margins, the cell
+count (86,967 against about 50,000) and the locked cell figure, which states twice the requirement. The setup sizing
+in the route ECO and the 20% slew margin have not yet run to extraction. A detailed route of this block takes about 2
+hours at 14 threads and up to 35 GB, so only one runs at a time. The CI sequence took about 42 minutes on this machine
+beside a flow run, against an aim of 20.
 
 ## Using it
 
