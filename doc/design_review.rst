@@ -125,8 +125,9 @@ Protocol section.
      - minor
      - The core width is the square root of A / (0.53 x 1.5), with A the placed area of cells, taps and macros after
        the clock tree and hold repair, derived again at RTL freeze.
-     - the utilisation figure of the floorplan check, and ``make check-clock-tree`` after the tree: 51.80% in the
-       fourth pass (run record ``11_first_routed_pass``), outside its point and open
+     - the utilisation figure of the floorplan check, and ``make check-clock-tree`` after the tree and hold repair:
+       51.80% in the fourth pass (run record ``11_first_routed_pass``), outside its point, and 52.00% on the sixth
+       pass's global-route database (run record ``13_hold_delay_cells``), within it
 
 Second review
 -------------
