@@ -88,7 +88,8 @@ Protocol section.
      - Each pair's compare and fill and evict merge sit in the pair's own pin channel, and the stacked pairs halve
        what crosses any bank.
      - the global-route congestion map of the tag-bank region (``make flow-congestion``), in run record
-       ``05_clock_tree_global_route``: no overflow in the region or the block
+       ``05_clock_tree_global_route``: no overflow in the region or the block, and again on the sixth pass's global
+       route (run record ``13_hold_delay_cells``)
    * - R10
      - In a hinted unit-stride load the last response of a row has three waiters. Writing them one a cycle gives
        9 cycles against 7.

@@ -121,6 +121,11 @@ passed:
    insertion delay 343.1 to 424.0 ps (mean 372.3); clk FF 11903 registers, skew 66.1 ps, insertion delay 226.4 to
    292.5 ps (mean 247.9); reg_clk SS 142 registers, skew 3.6 ps ...; reg_clk FF 142 registers, skew 5.1 ps ...
 
+The congestion map of the tag-bank region (``flow/scripts/congestion.tcl`` on the sixth pass's global-route
+database, run by hand into a scratch folder) counts 564 gcells at 100% or more and 13,681 at 90% or more of 46,784,
+against 775 and 13,959 in run record 05. The fullest lie again in the column at x = 105.5 um beside the western
+pair, and the router reports no overflow anywhere.
+
 What was not checked
 --------------------
 
