@@ -126,6 +126,39 @@ database, run by hand into a scratch folder) counts 564 gcells at 100% or more a
 against 775 and 13,959 in run record 05. The fullest lie again in the column at x = 105.5 um beside the western
 pair, and the router reports no overflow anywhere.
 
+Sixth pass: detailed routing and the route ECO
+-----------------------------------------------
+
+Detailed routing took 2 hours 7 minutes at 14 threads with a peak of 34.4 GB, as in the fourth pass. Its iterations
+left 32,707, 6,105, 4,873, 124, 10 and 0 violations, for 882.1 mm of wire.
+
+The route ECO's extraction then gave much worse setup than global routing had estimated:
+
+.. code-block:: text
+
+   ECO before  slow  setup wns   -50.1 tns   -1890.0  hold wns     5.1 tns       0.0
+   ECO before  fast  setup wns   116.0 tns       0.0  hold wns   -17.7 tns    -201.5
+
+.. list-table::
+   :header-rows: 1
+
+   * - setup at SS
+     - fourth pass
+     - sixth pass
+   * - at global route
+     - -0.6 ps
+     - -11.9 ps, 13 endpoints
+   * - after extraction
+     - -20.0 ps, 58 endpoints
+     - -50.1 ps, 329 endpoints (``u_store_check/buffer_count[1]``)
+
+Both passes lose 20 to 40 ps between global routing and extraction, more than the global-route margin of 15 ps. The RC
+table's capacitance lies 1% to 14% below extraction in median on every layer (run record 14), so every estimate up to
+global routing is optimistic. The ECO's sizing and pin swaps brought the worst endpoint to -17.0 ps
+(``u_merge_table/g_entry[4].count[1]``) in about 35 moves, and the next 100 moves did not move it. The run was stopped
+at the landing while that repair was still running, so the ECO's hold repair, its route and the final stage have not
+run.
+
 What was not checked
 --------------------
 

@@ -20,7 +20,10 @@ check passes on that synthesis), and hold repair uses the library's delay cells 
 (commit c56ecc0) was stopped in global routing, whose overflow its 8,053 hold buffers had caused. The sixth pass,
 `make signoff` started at commit d1e50d5 with the stages from the tree on at commit 7adcd03, rebuilt every stage from
 the new synthesis: 1,947 and 252 hold cells, global routing with no overflow, setup -11.9 ps at global route, and the
-utilisation target met (52.00%). It was in detailed routing at the landing, so it has no ECO, GDS or sign-off run yet.
+utilisation target met (52.00%). Its detailed route ended without a violation after 2 hours 7 minutes, but
+extraction put setup at -50.1 ps, and the route ECO's sizing had reached -17.0 ps when the run was stopped at the
+landing, so it has no hold ECO, GDS or sign-off run yet. Both routed passes lose 20 to 40 ps of setup between global
+routing and extraction, and the RC table's capacitance is 1% to 14% low (run records 13 and 14).
 The CI sequence passed on a clean clone of commit 9bd4fb9 with an empty HOME ("3 passed, 0 failed", about 42
 minutes beside the flow run). The RTL is frozen at commit 89f69d9 (see below).
 
@@ -30,15 +33,15 @@ minutes beside the flow run). The RTL is frozen at commit 89f69d9 (see below).
 routing, the final stage by hand on that route, then `signoff run signoff/vbe.toml` (report in
 `build/signoff/full`) and the project's own checks. "pass 3" is the `make grt` run at commit b9185f7 (run record 09).
 Both use the placement of commit 0a58ec1, whose stage inputs are unchanged. "pass 6" is `make signoff` started at
-commit d1e50d5, with the tree and global-route steps of commit 7adcd03, up to global routing (run record 13), and
-`make check-clock-tree` on its global-route database. "CI" is `bash .ci/run` on a clean clone of commit 9bd4fb9
+commit d1e50d5, with the tree and global-route steps of commit 7adcd03, through detailed routing and the start of
+its route ECO (run record 13), and `make check-clock-tree` on its global-route database. "CI" is `bash .ci/run` on a clean clone of commit 9bd4fb9
 ("3 passed, 0 failed"), from which the bench figures come.
 
 | target | limit | result | run | state |
 |---|---|---|---|---|
 | core clock, SS 0.63 V 100 C, after placement | 940 ps, WNS no worse than -47 ps | -15.8 ps, TNS -1,394 ps, ideal clocks | pass 2 | met |
-| setup, func, SS | WNS 0 at sign-off | -20.0 ps, 58 endpoints (`u_addr_gen/lanes_addr[65]` to `u_merge_table/g_entry[6].sector[15]`); -0.6 ps at global route; +8.3 ps after sizing in a scratch ECO session. Pass 6: -11.9 ps at global route, 13 endpoints (`u_mem_issue` clock-gate enables) | pass 4, pass 6 | open |
-| hold, func, SS / TT / FF | 0 | -51.3 / -54.0 / -57.1 ps, 700 / 925 / 1,496 endpoints; no hold repair after the tree's. Pass 6: -3.9 ps at SS and -25.4 ps at FF at global route, before the route ECO | pass 4, pass 6 | open |
+| setup, func, SS | WNS 0 at sign-off | -20.0 ps, 58 endpoints (`u_addr_gen/lanes_addr[65]` to `u_merge_table/g_entry[6].sector[15]`); -0.6 ps at global route; +8.3 ps after sizing in a scratch ECO session. Pass 6: -11.9 ps at global route, -50.1 ps after extraction (329 endpoints), -17.0 ps after the ECO's sizing (stopped) | pass 4, pass 6 | open |
+| hold, func, SS / TT / FF | 0 | -51.3 / -54.0 / -57.1 ps, 700 / 925 / 1,496 endpoints; no hold repair after the tree's. Pass 6: -17.7 ps at FF after extraction, before the route ECO's hold repair | pass 4, pass 6 | open |
 | slew and capacitance | Liberty's limits | 203 pins over 320 ps at SS, one output over its capacitance limit | pass 4 | open |
 | RTL against the final netlist (`rtl`) | every output and register | `rf_wr_mask[0]` and 945 registers differ, through 53 flops without reset that synthesis merged, tied to a constant or copied; with `-keepdc` and `-nordff` the synthesised netlist passes, 12,033 of 12,033 registers (run record 12) | pass 4 | open |
 | structure | listed exceptions only | 37 unread inputs, listed with reasons; the 3 constant outputs of pass 4 are flops after the synthesis change, and their entries are removed | pass 4 | open |
@@ -53,7 +56,7 @@ commit d1e50d5, with the tree and global-route steps of commit 7adcd03, up to gl
 | utilisation after the tree and hold repair | 53% within a point | 52.00% on the global-route database, after the last hold repair (`make check-clock-tree`) | pass 6 | met |
 | clock skew and insertion delay | measured | `clk` 80.9 ps skew, 343.1 to 424.0 ps at SS, 66.1 ps at FF; `reg_clk` 3.6 ps, 406.0 to 409.6 ps at SS | pass 6 | measured |
 | global-route overflow | none | 0, 30.56% usage, 1,041 mm | pass 6 | met |
-| detailed routing | no violation | 0 after iteration 5, 875.6 mm | pass 4 | met |
+| detailed routing | no violation | 0 after iteration 5, 882.1 mm, 2 hours 7 minutes | pass 6 | met |
 | RC correlation | 90% of nets over 20 um within 12% | 30% (M3) to 48% (M5); capacitance is the spread | pass 4 | open |
 | stage margins | no endpoint that meets its margin fails after extraction | 45 of 27,207 fail, worst -20.0 ps | pass 4 | open |
 | coverage (lines, branches) | 90% | 99.8%, 99.2% | CI | met |
@@ -90,11 +93,13 @@ The utilisation after the tree and hold repair (52.00%) and global routing witho
 pass, whose hold repair before global routing now runs with the library's delay cells.
 
 Open, in `signoff/pending`: a `make signoff` that runs unbroken to the views (the fourth pass's ECO was stopped and
-its final stage run by hand, the fifth stopped in global routing, the sixth was in detailed routing at the landing),
-setup and hold at sign-off (-20.0 and -57.1 ps in the fourth pass, -11.9 and -25.4 ps at the sixth pass's global
-route), slew after extraction, the RTL comparison and the structure check until a pass with the synthesis change of
+its final stage run by hand, the fifth stopped in global routing, the sixth was in its route ECO at the landing),
+setup and hold at sign-off (-20.0 and -57.1 ps in the fourth pass, -50.1 and -17.7 ps after the sixth pass's
+extraction, before its ECO), slew after extraction, the RTL comparison and the structure check until a pass with the synthesis change of
 run record 12 reaches sign-off, LVS and the timing audits (no result yet), RC correlation, stage margins, the cell
-count (86,967 against about 50,000) and the locked cell figure, which states twice the requirement. The setup sizing
+count (86,967 against about 50,000) and the locked cell figure, which states twice the requirement. The next step is
+a refit of the RC table to the extracted medians, which moves every estimate towards extraction but needs a pass from
+synthesis. The setup sizing
 in the route ECO and the 20% slew margin have not yet run to extraction. A detailed route of this block takes about 2
 hours at 14 threads and up to 35 GB, so only one runs at a time. The CI sequence took about 42 minutes on this machine
 beside a flow run, against an aim of 20.
