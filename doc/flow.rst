@@ -361,7 +361,9 @@ slack no lower than ``ECO_SETUP_MARGIN``. Only new and resized cells are legalis
 locked cells, when every cell is free. The wires of each net on a new, resized or moved cell are removed, the
 incremental global route gives those nets guides, and the detailed router routes them and repairs antennas. If the
 router stops on a pin without an access point (DRT-1231), the nets its message names lose their wires too and it runs
-again, up to five times. With nothing changed the route is skipped. The log's ``ECO before``, ``ECO setup`` and
+again, up to five times. With nothing changed the route is skipped. In the fourth and sixth passes the detailed
+router's first iteration still went through the whole block, with 680 changed nets in the sixth, and neither run
+reached the end of the ECO's route (run records 11 and 13). The log's ``ECO before``, ``ECO setup`` and
 ``ECO after`` lines give the slack at each corner, and the result is ``5_2_route.odb``, which the final stage reads.
 Both corners are loaded, so the fast corner's hold into ``reg_clk`` is judged with the slow latency up to the divider,
 as after the tree.

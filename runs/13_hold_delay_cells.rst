@@ -154,10 +154,23 @@ The route ECO's extraction then gave much worse setup than global routing had es
 
 Both passes lose 20 to 40 ps between global routing and extraction, more than the global-route margin of 15 ps. The RC
 table's capacitance lies 1% to 14% below extraction in median on every layer (run record 14), so every estimate up to
-global routing is optimistic. The ECO's sizing and pin swaps brought the worst endpoint to -17.0 ps
-(``u_merge_table/g_entry[4].count[1]``) in about 35 moves, and the next 100 moves did not move it. The run was stopped
-at the landing while that repair was still running, so the ECO's hold repair, its route and the final stage have not
-run.
+global routing is optimistic. The ECO's sizing and pin swaps held at -17.0 ps (``u_merge_table/g_entry[4].count[1]``)
+for about 100 moves and then went on to close setup on the extracted parasitics. Its hold repair followed:
+
+.. code-block:: text
+
+   [INFO RSZ-0051] Resized 163 instances: 155 up, 0 up match, 0 down, 8 VT
+   [INFO RSZ-0043] Swapped pins on 53 instances.
+   ECO setup   slow  setup wns     3.7 tns       0.0  hold wns     5.1 tns       0.0
+   ECO setup   fast  setup wns   117.3 tns       0.0  hold wns   -17.7 tns    -201.5
+   [INFO RSZ-0046] Found 122 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 22 hold buffers.
+   ECO 155 cells added, 680 nets to reroute
+
+The hold repair ended at +5.0 ps at FF on the same parasitics. The ECO's detailed route of the 680 nets then worked
+through the whole block in its first iteration, as in the fourth pass: 1,400 violations at 30% after 7 minutes. The
+run was stopped there at the landing, so the rerouted database, its extraction and the final stage have not run, and
+the figures above are estimates on the routed wires before the reroute.
 
 What was not checked
 --------------------

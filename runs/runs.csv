@@ -26,4 +26,4 @@ pass5-grt,c56ecc0,8,hold repair before global routing with buffers alone; global
 hold-delay-cells-scratch,7adcd03,8,hold repair with delay cells on the fourth pass's tree,68417,,,-19.3,,-11.1,,,13_hold_delay_cells.rst
 pass6-tree,7adcd03,8,tree with bounded repair and delay cells for hold,68148,,52,-19.5,-344.5,-79.0,,,13_hold_delay_cells.rst
 pass6-grt,7adcd03,8,global route with hold repair before it and setup repair,68148,86967,52.00,-11.9,-59.5,-25.4,0,,13_hold_delay_cells.rst
-pass6-route,7adcd03,8,detailed route; extracted slack in the route ECO before repair,68148,86967,52.00,-50.1,-1890.0,-17.7,,0,13_hold_delay_cells.rst
+pass6-route,7adcd03,8,detailed route; extracted slack in the route ECO before repair (after sizing and hold: +3.7 setup and +5.0 hold; reroute stopped),68148,86967,52.00,-50.1,-1890.0,-17.7,,0,13_hold_delay_cells.rst

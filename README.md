@@ -21,8 +21,9 @@ check passes on that synthesis), and hold repair uses the library's delay cells 
 `make signoff` started at commit d1e50d5 with the stages from the tree on at commit 7adcd03, rebuilt every stage from
 the new synthesis: 1,947 and 252 hold cells, global routing with no overflow, setup -11.9 ps at global route, and the
 utilisation target met (52.00%). Its detailed route ended without a violation after 2 hours 7 minutes, but
-extraction put setup at -50.1 ps, and the route ECO's sizing had reached -17.0 ps when the run was stopped at the
-landing, so it has no hold ECO, GDS or sign-off run yet. Both routed passes lose 20 to 40 ps of setup between global
+extraction put setup at -50.1 ps. The route ECO's sizing and hold buffers brought that to +3.7 ps setup at SS and
++5.0 ps hold at FF on the extracted wires, but its detailed route of the 680 changed nets went through the whole
+block again and was stopped at the landing, so the pass has no GDS or sign-off run yet. Both routed passes lose 20 to 40 ps of setup between global
 routing and extraction, and the RC table's capacitance is 1% to 14% low (run records 13 and 14).
 The CI sequence passed on a clean clone of commit 9bd4fb9 with an empty HOME ("3 passed, 0 failed", about 42
 minutes beside the flow run). The RTL is frozen at commit 89f69d9 (see below).
@@ -40,8 +41,8 @@ its route ECO (run record 13), and `make check-clock-tree` on its global-route d
 | target | limit | result | run | state |
 |---|---|---|---|---|
 | core clock, SS 0.63 V 100 C, after placement | 940 ps, WNS no worse than -47 ps | -15.8 ps, TNS -1,394 ps, ideal clocks | pass 2 | met |
-| setup, func, SS | WNS 0 at sign-off | -20.0 ps, 58 endpoints (`u_addr_gen/lanes_addr[65]` to `u_merge_table/g_entry[6].sector[15]`); -0.6 ps at global route; +8.3 ps after sizing in a scratch ECO session. Pass 6: -11.9 ps at global route, -50.1 ps after extraction (329 endpoints), -17.0 ps after the ECO's sizing (stopped) | pass 4, pass 6 | open |
-| hold, func, SS / TT / FF | 0 | -51.3 / -54.0 / -57.1 ps, 700 / 925 / 1,496 endpoints; no hold repair after the tree's. Pass 6: -17.7 ps at FF after extraction, before the route ECO's hold repair | pass 4, pass 6 | open |
+| setup, func, SS | WNS 0 at sign-off | -20.0 ps, 58 endpoints (`u_addr_gen/lanes_addr[65]` to `u_merge_table/g_entry[6].sector[15]`); -0.6 ps at global route; +8.3 ps after sizing in a scratch ECO session. Pass 6: -11.9 ps at global route, -50.1 ps after extraction (329 endpoints), +3.7 ps after the ECO's sizing, before its reroute (stopped) | pass 4, pass 6 | open |
+| hold, func, SS / TT / FF | 0 | -51.3 / -54.0 / -57.1 ps, 700 / 925 / 1,496 endpoints; no hold repair after the tree's. Pass 6: -17.7 ps at FF after extraction, +5.0 ps after the ECO's 22 hold buffers, before its reroute (stopped) | pass 4, pass 6 | open |
 | slew and capacitance | Liberty's limits | 203 pins over 320 ps at SS, one output over its capacitance limit | pass 4 | open |
 | RTL against the final netlist (`rtl`) | every output and register | `rf_wr_mask[0]` and 945 registers differ, through 53 flops without reset that synthesis merged, tied to a constant or copied; with `-keepdc` and `-nordff` the synthesised netlist passes, 12,033 of 12,033 registers (run record 12) | pass 4 | open |
 | structure | listed exceptions only | 37 unread inputs, listed with reasons; the 3 constant outputs of pass 4 are flops after the synthesis change, and their entries are removed | pass 4 | open |
