@@ -1,5 +1,6 @@
 # expect: flush chain 3
-# An inverter between scan_in[3] and the first scan flop of chain 3, so every bit leaves the chain inverted.
+# An inverter between scan_in[3] and the first scan flop of chain 3, so every bit leaves the chain inverted. The walk
+# from the port passes the input buffer and the hold repair's delay cells.
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set net [[$block findBTerm {scan_in[3]}] getNet]
@@ -9,7 +10,7 @@ while {$first eq ""} {
   foreach iterm [$net getITerms] {
     set master [[[$iterm getInst] getMaster] getName]
     if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} { set first $iterm }
-    if {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A"} { set next [[[$iterm getInst] findITerm Y] getNet] }
+    if {[regexp {^(BUF|HB)} $master] && [[$iterm getMTerm] getName] eq "A"} { set next [[[$iterm getInst] findITerm Y] getNet] }
   }
   if {$first eq "" && $next eq ""} { error "scan_in\[3\] reaches no scan flop" }
   if {$first eq ""} { set net $next }
