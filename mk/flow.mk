@@ -36,7 +36,7 @@ GRT_INPUTS = $(FLOW_BUILD)/cts.stamp $(FLOW_BUILD)/settings/route.mk \
   flow/scripts/global_route_prepare.tcl flow/scripts/global_route_finish.tcl $(wildcard flow/scripts/global_route_slack.tcl)
 ROUTE_INPUTS = $(FLOW_BUILD)/grt.stamp $(FLOW_BUILD)/settings/route.mk
 ECO_INPUTS = $(FLOW_BUILD)/route.stamp $(FLOW_BUILD)/settings/route.mk $(FLOW_BUILD)/settings/eco.mk flow/scripts/route_extract.tcl \
-  flow/scripts/route_eco.tcl
+  flow/scripts/route_eco.tcl flow/scripts/useful_skew.tcl
 FINAL_INPUTS = $(FLOW_BUILD)/eco.stamp $(FLOW_BUILD)/settings/final.mk \
   flow/scripts/final_prepare.tcl flow/scripts/final_timing.tcl
 

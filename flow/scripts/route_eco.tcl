@@ -33,6 +33,10 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+source $::env(FLOW_SCRIPTS)/useful_skew.tcl
+delay_failing_captures $::env(ECO_SETUP_MARGIN) 3
+report_slack skew
+
 # Setup is repaired by sizing and pin swaps alone. Moves that insert buffers need global routes, which a loaded routed
 # database lacks, and stopped with RSZ-0074.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap -repair_tns 100 -verbose

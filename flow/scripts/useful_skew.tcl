@@ -1,0 +1,74 @@
+# Setup misses after extraction are captures whose clock comes 55 to 95 ps before their launch's, in a tree of about
+# 80 ps skew. Each capture register with room on the paths it launches gets its clock later by a clock buffer put
+# between it and its leaf net, one stage a round while a capture still misses. The hold this takes from the paths
+# into it is repaired by the hold step after it.
+proc delay_failing_captures {margin rounds} {
+  set block [ord::get_db_block]
+  source $::env(TECH_DIR)/clock_cells.tcl
+  set buffer [lindex $clock_buffers 0]
+  set added 0
+  set skipped {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set leaves [dict create]
+    # Path objects lapse at the next timing query, so only names and slacks are kept.
+    set ends {}
+    foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $margin -sort_by_slack] {
+      lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    foreach end $ends {
+      lassign $end endpoint slack
+      set pin [get_pins -quiet $endpoint]
+      if {$pin eq ""} {
+        dict set skipped $endpoint "an output port"
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      set inst [sta::sta_to_db_inst $cell]
+      if {[$inst findITerm CLK] eq "NULL" || ![string match {*DF*} [[$inst getMaster] getName]]} {
+        dict set skipped $name "not a register"
+        continue
+      }
+
+      # room on the launched paths for one more stage
+      set room inf
+      foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+        set launched [get_property $output slack_max]
+        if {[string is double -strict $launched]} { set room [expr {min($room, $launched)}] }
+      }
+      if {$room ne "inf" && $room - ($margin - $slack) < $margin} {
+        dict set skipped $name [format "launched paths have %.1f ps" $room]
+        continue
+      }
+      dict unset skipped $name
+      set clock_pin [get_pins $name/CLK]
+      dict lappend leaves [get_full_name [get_nets -of_objects $clock_pin]] [list $clock_pin $inst]
+    }
+    if {![dict size $leaves]} break
+
+    set dbu [$block getDbUnitsPerMicron]
+    dict for {net_name loads} $leaves {
+      set sum_x 0
+      set sum_y 0
+      set pins {}
+      foreach load $loads {
+        lassign $load pin inst
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins $pin
+      }
+      set x [expr {$sum_x / double([llength $loads]) / $dbu}]
+      set y [expr {$sum_y / double([llength $loads]) / $dbu}]
+      insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] \
+        -buffer_name useful_skew_$added -net_name useful_skew_net_$added
+      incr added
+    }
+    utl::info FLW 960 "useful skew round $round: [dict size $leaves] leaf nets delayed by one $buffer"
+  }
+  dict for {name reason} $skipped {
+    utl::info FLW 961 "useful skew left $name: $reason"
+  }
+  return $added
+}
