@@ -7,65 +7,65 @@ reorder buffer of eight 128x64 banks and is written to the register file eight e
 checked against a copy of the cache tags in four 256x128 banks, and a hit invalidates the cached line. The block is
 one flat level in ASAP7 at 940 ps (1.064 GHz) at the slow corner, with 12 SRAM macros.
 
-<img src="runs/route_pass4.png" width="240" alt="routed design of the fourth pass">
+<img src="runs/route_pass6.png" width="240" alt="routed design of the sixth pass">
 
-The picture is the routed design of the fourth pass (run record 11), M2 to M7: the reorder banks as two columns in the
+The picture is the routed design of the sixth pass (run record 15), M2 to M7: the reorder banks as two columns in the
 south-west, the shadow-tag banks as two stacked pairs in the east.
 
-**Status: not signed off.** The fourth pass (commit 9b81f26, run record 11) is the only one so far with a routed
-database, a GDS and a `signoff run` of every group. Its route ECO was stopped and its final stage run by hand, and its
-sign-off run failed slack, electrical, rtl and structure and was stopped at the landing without a verdict line. Since
-then synthesis keeps the flops without reset that the RTL comparison could not partner (run record 12; the `rtl`
-check passes on that synthesis), and hold repair uses the library's delay cells (run record 13). The fifth pass
-(commit c56ecc0) was stopped in global routing, whose overflow its 8,053 hold buffers had caused. The sixth pass,
-`make signoff` started at commit d1e50d5 with the stages from the tree on at commit 7adcd03, rebuilt every stage from
-the new synthesis: 1,947 and 252 hold cells, global routing with no overflow, setup -11.9 ps at global route, and the
-utilisation target met (52.00%). Its detailed route ended without a violation after 2 hours 7 minutes, but
-extraction put setup at -50.1 ps. The route ECO's sizing and hold buffers brought that to +3.7 ps setup at SS and
-+5.0 ps hold at FF on the extracted wires, but its detailed route of the 680 changed nets went through the whole
-block again and was stopped at the landing, so the pass has no GDS or sign-off run yet. Both routed passes lose 20 to 40 ps of setup between global
-routing and extraction, and the RC table's capacitance is 1% to 14% low (run records 13 and 14).
-The CI sequence passed on a clean clone of commit 9bd4fb9 with an empty HOME ("3 passed, 0 failed", about 42
-minutes beside the flow run). The RTL is frozen at commit 89f69d9 (see below).
+**Status: not signed off.** `make signoff` at commit 7eb8ef7 ran unbroken from the route ECO to the verdict, on the
+sixth pass's stages up to detailed routing, which it found current (run records 13 and 15). It wrote the GDS, the
+views and a sign-off report of every group in both modes:
+
+    SIGNOFF FAIL vbe (not signed off): 23 passed; failed: rtl, structure, clocks, record; open: slack, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, faults
+
+The RTL comparison and the structure check pass on this netlist; they failed only on their pending rows, which are
+now removed. Open are setup at SS (-53.9 ps on 64 endpoints), hold in the shift mode (-16.4 ps at FF), slew on 5 to
+53 pins, clock-pin slew at TT and port-register skew, RC correlation and stage margins. Every setup miss is a capture
+clocked 54 to 93 ps before its launch, and the route ECO now delays such captures' clocks (commit dcd785a), which took
+a scratch copy of the routed block from -53.9 to -13.9 ps before hold repair and sizing. That ECO has not yet run
+through routing to sign-off. A run from an empty build folder takes about 7.5 hours, so the stages are built in
+more than one working session. The CI sequence passed on a clean clone of commit 9bd4fb9 with an empty HOME ("3
+passed, 0 failed", about 42 minutes beside the flow run). The RTL is frozen at commit 89f69d9 (see below).
 
 ## Targets and results
 
-"pass 4" is the run of run record `runs/11_first_routed_pass.rst`: `make signoff` at commit 9b81f26 through detailed
-routing, the final stage by hand on that route, then `signoff run signoff/vbe.toml` (report in
-`build/signoff/full`) and the project's own checks. "pass 3" is the `make grt` run at commit b9185f7 (run record 09).
-Both use the placement of commit 0a58ec1, whose stage inputs are unchanged. "pass 6" is `make signoff` started at
-commit d1e50d5, with the tree and global-route steps of commit 7adcd03, through detailed routing and the start of
-its route ECO (run record 13), and `make check-clock-tree` on its global-route database. "CI" is `bash .ci/run` on a clean clone of commit 9bd4fb9
-("3 passed, 0 failed"), from which the bench figures come.
+"pass 6" is the sixth pass: its stages through detailed routing were built by `make signoff` started at commit
+d1e50d5, with the tree and global-route steps of commit 7adcd03 (run record 13), and `make signoff` at commit 7eb8ef7
+ran its route ECO, final stage, views, the project's own checks and `signoff run signoff/vbe.toml` (run record 15,
+report in `build/signoff/full`). "pass 2" is the placement of run record 04. "CI" is `bash .ci/run` on a clean clone
+of commit 9bd4fb9 ("3 passed, 0 failed"), from which the bench figures come.
 
 | target | limit | result | run | state |
 |---|---|---|---|---|
 | core clock, SS 0.63 V 100 C, after placement | 940 ps, WNS no worse than -47 ps | -15.8 ps, TNS -1,394 ps, ideal clocks | pass 2 | met |
-| setup, func, SS | WNS 0 at sign-off | -20.0 ps, 58 endpoints (`u_addr_gen/lanes_addr[65]` to `u_merge_table/g_entry[6].sector[15]`); -0.6 ps at global route; +8.3 ps after sizing in a scratch ECO session. Pass 6: -11.9 ps at global route, -50.1 ps after extraction (329 endpoints), +3.7 ps after the ECO's sizing, before its reroute (stopped) | pass 4, pass 6 | open |
-| hold, func, SS / TT / FF | 0 | -51.3 / -54.0 / -57.1 ps, 700 / 925 / 1,496 endpoints; no hold repair after the tree's. Pass 6: -17.7 ps at FF after extraction, +5.0 ps after the ECO's 22 hold buffers, before its reroute (stopped) | pass 4, pass 6 | open |
-| slew and capacitance | Liberty's limits | 203 pins over 320 ps at SS, one output over its capacitance limit | pass 4 | open |
-| RTL against the final netlist (`rtl`) | every output and register | `rf_wr_mask[0]` and 945 registers differ, through 53 flops without reset that synthesis merged, tied to a constant or copied; with `-keepdc` and `-nordff` the synthesised netlist passes, 12,033 of 12,033 registers (run record 12) | pass 4 | open |
-| structure | listed exceptions only | 37 unread inputs, listed with reasons; the 3 constant outputs of pass 4 are flops after the synthesis change, and their entries are removed | pass 4 | open |
-| equivalence, gate simulation, crossings, placement, macros, grid, power, IR drop, DRC, routing, parasitics, mutants, coverage, bench | the specification's | passed | pass 4 | met |
-| LVS, clocks, SDC, constrained endpoints, exceptions | the specification's | no result: the run was stopped at the landing after 70 minutes, its timing audits still running | pass 4 | open |
+| setup, func, SS | WNS 0 at sign-off | -53.9 ps, 64 of 25,830 endpoints (`u_store_check/g_bank[1].compare_forward` to `u_store_check/buffer_count[1]`); -11.9 ps at global route, -50.1 ps after extraction, +3.7 ps after the ECO's sizing, before its route | pass 6 | open |
+| hold, func, SS / TT / FF | 0 | met at all three corners | pass 6 | met |
+| hold, shift, SS / TT / FF | 0 | -13.6 / -13.5 / -16.4 ps, 24 / 59 / 63 endpoints (`cfg_arvalid` to `u_regs/read_address_held`) | pass 6 | open |
+| slew and capacitance | Liberty's limits | 6 / 5 / 53 pins over 320 ps at SS / TT / FF, worst 333.7 ps at SS | pass 6 | open |
+| clock-pin slew at TT | 60 ps | 174.0 ps, 193 of 12,034 pins over | pass 6 | open |
+| port-register clock skew | 47 ps from the mean | 64.8 ps at SS (11 of 3,921 registers over), 56.8 ps at TT, 53.2 ps at FF | pass 6 | open |
+| RTL against the final netlist (`rtl`), structure | every output and register; listed exceptions only | passed | pass 6 | met |
+| equivalence, gate simulation, crossings, placement, macros, grid, power, IR drop, DRC, LVS, routing, parasitics, corners, exceptions, constrained endpoints, SDC, goals, mutants, coverage, bench | the specification's | passed | pass 6 | met |
+| `runs/signoff.csv` (`record`) | a recorded run | none yet; written once the figures settle | pass 6 | open |
 | `stride_load_cycles` | at most 64 | 64 | CI | met |
 | `request_latency` | at most 7 cycles | 6 | CI | met |
 | `return_latency` | at most 7 cycles | 6 (6 with three waiters, R10) | CI | met |
 | store rate at the review's strides | four elements a cycle | 4.00 at all five | CI | met |
-| placed cells | about 50,000 | 86,967 instances at global route (2,199 hold cells), 68,148 synthesised | pass 6 | open |
+| placed cells | about 50,000 | 86,967 instances at global route (2,199 hold cells), 155 more in the route ECO, 68,148 synthesised | pass 6 | open |
 | `MERGE_DEPTH` | 8 to 24, nearest 50,000 cells | 8 | `runs/01_merge_depth.rst` | set |
 | utilisation after the tree and hold repair | 53% within a point | 52.00% on the global-route database, after the last hold repair (`make check-clock-tree`) | pass 6 | met |
 | clock skew and insertion delay | measured | `clk` 80.9 ps skew, 343.1 to 424.0 ps at SS, 66.1 ps at FF; `reg_clk` 3.6 ps, 406.0 to 409.6 ps at SS | pass 6 | measured |
 | global-route overflow | none | 0, 30.56% usage, 1,041 mm | pass 6 | met |
-| detailed routing | no violation | 0 after iteration 5, 882.1 mm, 2 hours 7 minutes | pass 6 | met |
-| RC correlation | 90% of nets over 20 um within 12% | 30% (M3) to 48% (M5); capacitance is the spread | pass 4 | open |
-| stage margins | no endpoint that meets its margin fails after extraction | 45 of 27,207 fail, worst -20.0 ps | pass 4 | open |
+| detailed routing | no violation | 0, 882.2 mm; 2 hours 7 minutes, and 1 hour 14 minutes again in the route ECO | pass 6 | met |
+| RC correlation | 90% of nets over 20 um within 12% | 31.4% (M3) to 47.5% (M5); capacitance is the spread | pass 6 | open |
+| stage margins | no endpoint that meets its margin fails after extraction | 39 of 27,071 fail, worst -24.8 ps | pass 6 | open |
 | coverage (lines, branches) | 90% | 99.8%, 99.2% | CI | met |
 | mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 | CI | met |
-| Vt mix | SLVT at most 32% | 1.85% | pass 4 | met |
-| four-state reset simulation | no control output unknown | 23 bits known for 600 cycles | pass 4 | met |
-| scan shift simulation | every chain | 8 chains of 1,497 to 1,498 flops flushed and captured on the routed database, in the order after the tree | pass 4 | met |
-| hand-off views | all | not written in pass 4 | | open |
+| Vt mix | SLVT at most 32% | 1.78% of 79,189 cells | pass 6 | met |
+| four-state reset simulation | no control output unknown | 23 bits known for 600 cycles | pass 6 | met |
+| scan shift simulation | every chain | 8 chains of 1,504 to 1,505 flops flushed and captured on the final database | pass 6 | met |
+| hand-off views | all | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes | pass 6 | met |
 
 
 ## RTL freeze
@@ -85,25 +85,24 @@ a point of the core in use, so the core stays.
 Closed: the specification (`doc/`), the two protocol models (`make model`), the RTL of every unit at full size with
 the second review's five cases settled, the self-checking bench with twelve runs and a named case for each review
 finding and each model counterexample, mutants and coverage in CI, the technology set-up, constraints for both modes,
-the flow from synthesis to a routed database with no routing violation, with its floorplan, macro, pin, grid, scan
-stitching and reordering and clock-gate splitting scripts, the floorplan and scan check, and the project's own checks.
-In the fourth pass's sign-off run, equivalence, gate simulation, crossings, placement, macros, the grid, power, IR
-drop, DRC, routing and parasitics passed.
+the flow from synthesis to GDS and hand-off views with its floorplan, macro, pin, grid, scan stitching and reordering,
+clock-gate splitting and route ECO scripts, the floorplan and scan check, and the project's own checks. In the sixth
+pass's sign-off run every group passed but slack, electrical, clocks and record, among them LVS, DRC, IR drop, the
+RTL comparison, structure and the timing audits. Hold in the functional mode, the utilisation after the tree and hold
+repair (52.00%), global routing without overflow and detailed routing without violation are met.
 
-The utilisation after the tree and hold repair (52.00%) and global routing without overflow are met in the sixth
-pass, whose hold repair before global routing now runs with the library's delay cells.
+Open, in `signoff/pending`: setup at SS (-53.9 ps), hold in the shift mode (-16.4 ps at FF), slew on 5 to 53 pins
+over 320 ps, clock-pin slew at TT (174 ps against 60) and port-register skew (64.8 ps against 47), all from the
+sixth pass's sign-off run; the recorded run in `runs/signoff.csv`; RC correlation (31% to 48% against 90%, where a
+per-layer table cannot pass 80% on this routing, run record 14); stage margins (39 endpoints); the cell count (about
+87,000 instances against about 50,000) and the locked cell figure, which states twice the requirement; and a
+`make signoff` in one piece from an empty build folder, which takes about 7.5 hours.
 
-Open, in `signoff/pending`: a `make signoff` that runs unbroken to the views (the fourth pass's ECO was stopped and
-its final stage run by hand, the fifth stopped in global routing, the sixth was in its route ECO at the landing),
-setup and hold at sign-off (-20.0 and -57.1 ps in the fourth pass, -50.1 and -17.7 ps after the sixth pass's
-extraction, before its ECO), slew after extraction, the RTL comparison and the structure check until a pass with the synthesis change of
-run record 12 reaches sign-off, LVS and the timing audits (no result yet), RC correlation, stage margins, the cell
-count (86,967 against about 50,000) and the locked cell figure, which states twice the requirement. The next step is
-a refit of the RC table to the extracted medians, which moves every estimate towards extraction but needs a pass from
-synthesis. The setup sizing
-in the route ECO and the 20% slew margin have not yet run to extraction. A detailed route of this block takes about 2
-hours at 14 threads and up to 35 GB, so only one runs at a time. The CI sequence took about 42 minutes on this machine
-beside a flow run, against an aim of 20.
+The next steps are the route ECO's useful-skew step through routing to sign-off, a larger clock gate or a buffer on
+gated leaves that drive 16 registers over a wide area (clock-pin slew, port skew), hold repair under the shift-mode
+constraints, and a refit of the RC table to the extracted medians, which needs a pass from synthesis. A detailed
+route of this block takes about 2 hours at 14 threads and up to 36 GB, and the ECO's route over an hour, so only one
+runs at a time. The CI sequence took about 42 minutes on this machine beside a flow run, against an aim of 20.
 
 ## Using it
 
