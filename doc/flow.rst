@@ -354,17 +354,21 @@ Hold is not repaired on global-route parasitics, where each move took about 20 s
 the fourth pass the ECO's 2,180 hold buffers cost an incremental global route of about 25 minutes and a detailed route
 that started over on the whole block (run record 11). ``make eco`` extracts the router's copy (``5_2_route_drt.odb``)
 in a session of its own, since the detailed router found most existing wires broken after extraction in the same
-session. ``route_eco.tcl`` then reads the SPEF for each corner and locks every placed cell. It repairs setup to
-``ECO_SETUP_MARGIN`` (10 ps) by sizing and pin swaps alone, since buffer moves need global routes, which a loaded
+session. ``route_eco.tcl`` then reads the SPEF for each corner and locks every placed cell. It first delays the clock
+of each register that captures a path below ``ECO_SETUP_MARGIN`` (10 ps), where the paths the register launches keep
+that margin and it is on no port path (``useful_skew.tcl``). A ``BUFx4`` goes between the register and its leaf net,
+one stage a round for up to three rounds. In the sixth pass every setup miss after the ECO was a capture clocked 54 to
+93 ps before its launch (run record 15). The ECO then repairs setup to ``ECO_SETUP_MARGIN`` by sizing and pin swaps
+alone, since buffer moves need global routes, which a loaded
 routed database lacks (RSZ-0074). It then inserts hold buffers to ``ECO_HOLD_MARGIN`` (5 ps), letting them take setup
 slack no lower than ``ECO_SETUP_MARGIN``. Only new and resized cells are legalised, unless there is no room beside the
 locked cells, when every cell is free. The wires of each net on a new, resized or moved cell are removed, the
 incremental global route gives those nets guides, and the detailed router routes them and repairs antennas. If the
 router stops on a pin without an access point (DRT-1231), the nets its message names lose their wires too and it runs
-again, up to five times. With nothing changed the route is skipped. In the fourth and sixth passes the detailed
-router's first iteration still went through the whole block, with 680 changed nets in the sixth, and neither run
-reached the end of the ECO's route (run records 11 and 13). The log's ``ECO before``, ``ECO setup`` and
-``ECO after`` lines give the slack at each corner, and the result is ``5_2_route.odb``, which the final stage reads.
+again, up to five times. With nothing changed the route is skipped. The detailed router's first iteration goes
+through the whole block however few nets changed, so the ECO's route takes over an hour (1 hour 14 minutes for the
+sixth pass's 680 nets) and moves the slack of untouched paths by some tens of picoseconds (run record 15). The log's
+``ECO before``, ``ECO skew``, ``ECO setup`` and ``ECO after`` lines give the slack at each corner, and the result is ``5_2_route.odb``, which the final stage reads.
 Both corners are loaded, so the fast corner's hold into ``reg_clk`` is judged with the slow latency up to the divider,
 as after the tree.
 

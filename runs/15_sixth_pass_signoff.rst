@@ -123,8 +123,9 @@ Useful skew in the ECO
 
 ``useful_skew.tcl`` (commit dcd785a) delays the clock of each failing capture with room on the paths it launches, by a
 ``BUFx4`` between the register and its leaf net, up to three rounds. Registers on a port path are left alone, since
-their budgets count from the mean arrival and the port-skew check holds them within 47 ps of it. A scratch session on
-the same routed database, before the port-path rule, gave:
+their budgets count from the mean arrival and the port-skew check holds them within 47 ps of it. The port registers
+are found by tracing the logic from each data input and back from each output (4,026 registers). Scratch sessions
+on the same routed database, the first before the port-path rule, gave:
 
 .. list-table::
    :header-rows: 1
@@ -139,13 +140,20 @@ the same routed database, before the port-path rule, gave:
      - -886.4
      - +10.0
      - +3.3
-   * - with 37 buffers in four rounds
+   * - with 37 buffers in four rounds, port registers included
      - -13.9
      - -39.0
      - -29.5
      - -26.4
+   * - with 31 buffers in three rounds, port registers left alone
+     - -13.9
+     - -65.8
+     - -29.5
+     - -26.4
 
-The rest were two ``beat_state`` registers whose own paths lacked the room and three clock-gate enables. The hold
+With the port-path rule every miss left is above -14 ps. Among them are two ``beat_state`` registers whose own paths
+lack the room, three clock-gate enables and six ``u_mem_issue`` registers on port paths. The ECO's sizing works on
+them next. The hold
 that the buffers take is left to the ECO's hold repair. A second ECO with this step at commit dcd785a, run in a separate build
 folder on the sixth pass's detailed route, reached +10.1 ps at SS before its route with 95 skew buffers, 88 resized cells and
 167 hold buffers. Its route had not ended at the time of writing.

@@ -1,3 +1,61 @@
+# Registers whose data pin a data input reaches, or that reach an output, found through the logic between. Clock
+# ports are left out, and so is scan_en, which reaches every scan input.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+  }
+  set inputs {}
+  set outputs {}
+  foreach port [$block getBTerms] {
+    if {[$port getNet] eq "NULL" || [$port getName] in $clock_ports || [$port getName] eq "scan_en"} continue
+    if {[$port getIoType] eq "INPUT"} { lappend inputs [$port getNet] } else { lappend outputs [$port getNet] }
+  }
+
+  # forward from the inputs
+  set seen [dict create]
+  while {[llength $inputs]} {
+    set net [lindex $inputs end]
+    set inputs [lrange $inputs 0 end-1]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} {
+        if {[[$term getMTerm] getName] eq "D"} { dict set registers [$inst getName] 1 }
+        continue
+      }
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend inputs [$output getNet] }
+      }
+    }
+  }
+
+  # back from the outputs
+  set seen [dict create]
+  while {[llength $outputs]} {
+    set net [lindex $outputs end]
+    set outputs [lrange $outputs 0 end-1]
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal]} continue
+      set inst [$term getInst]
+      if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} {
+        dict set registers [$inst getName] 1
+        continue
+      }
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend outputs [$input getNet] }
+      }
+    }
+  }
+  return $registers
+}
+
 # Setup misses after extraction are captures whose clock comes 55 to 95 ps before their launch's, in a tree of about
 # 80 ps skew. Each capture register with room on the paths it launches gets its clock later by a clock buffer put
 # between it and its leaf net, one stage a round while a capture still misses. The hold this takes from the paths
@@ -8,6 +66,7 @@ proc delay_failing_captures {margin rounds} {
   set buffer [lindex $clock_buffers 0]
   set added 0
   set skipped {}
+  set port_registers [port_registers]
   for {set round 1} {$round <= $rounds} {incr round} {
     set leaves [dict create]
     # Path objects lapse at the next timing query, so only names and slacks are kept.
@@ -28,6 +87,12 @@ proc delay_failing_captures {margin rounds} {
       set inst [sta::sta_to_db_inst $cell]
       if {[$inst findITerm CLK] eq "NULL" || ![string match {*DF*} [[$inst getMaster] getName]]} {
         dict set skipped $name "not a register"
+        continue
+      }
+
+      # Registers on port paths keep their clock, since their budgets count from the tree's mean arrival.
+      if {[dict exists $port_registers [$inst getName]]} {
+        dict set skipped $name "on a port path"
         continue
       }
 
