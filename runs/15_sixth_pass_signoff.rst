@@ -162,8 +162,11 @@ What failed or went unchecked
 -----------------------------
 
 Setup, shift-mode hold, slew, clock-pin slew and port-register skew remain open, with their rows in
-``signoff/pending``. The shift-mode hold misses are input-port paths into the register block, which the flow repairs
-only under the functional constraints. The worst register of the clock-pin slew and that of the port skew each hang
+``signoff/pending``. The shift-mode hold misses are input-port paths into the register block. In the shift mode
+sign-off's worst path counts ``cfg_arvalid``'s budget from a ``clk`` register whose clock arrives at 193.1 ps at FF,
+while the capturing register, behind the divider's gate, is clocked at 235.4 ps. In the functional mode the same
+inputs count from a ``reg_clk`` register and meet hold. The flow repairs hold under the functional constraints only,
+so it never sees this budget. The worst register of the clock-pin slew and that of the port skew each hang
 directly on an ``ICGx5`` copy that drives 16 registers (``u_mem_issue/_6853__copy3`` and ``u_mem_issue/_6848_``).
 The other registers over either limit have not been traced, and neither miss has been analysed further. ``runs/signoff.csv`` has no
 row yet. The useful-skew step has not yet run through a routed ECO to sign-off.
