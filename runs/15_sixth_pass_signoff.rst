@@ -154,9 +154,41 @@ on the same routed database, the first before the port-path rule, gave:
 With the port-path rule every miss left is above -14 ps. Among them are two ``beat_state`` registers whose own paths
 lack the room, three clock-gate enables and six ``u_mem_issue`` registers on port paths. The ECO's sizing works on
 them next. The hold
-that the buffers take is left to the ECO's hold repair. A second ECO with this step at commit dcd785a, run in a separate build
-folder on the sixth pass's detailed route, reached +10.1 ps at SS before its route with 95 skew buffers, 88 resized cells and
-167 hold buffers. Its route had not ended at the time of writing.
+that the buffers take is left to the ECO's hold repair. A second ECO with this step at commit dcd785a, before the port-path rule, ran with
+``make final NUM_CORES=10`` in a separate build folder on the sixth pass's detailed route. Its sign-off run has not
+been made:
+
+.. code-block:: text
+
+   ECO skew    slow  setup wns   -31.3 tns    -312.8  hold wns   -30.7 tns     -60.6
+   ECO setup   slow  setup wns    10.1 tns       0.0  hold wns   -30.7 tns     -61.6
+   [INFO RSZ-0032] Inserted 167 hold buffers.
+   ECO 262 cells added, 738 nets to reroute
+   [INFO DRT-0199]   Number of violations = 3304.   (iterations 0 to 3: 3,304 / 626 / 597 / 0, 1 h 23)
+   ECO after   slow  setup wns   -16.4 tns     -54.8  hold wns     9.6 tns       0.0
+   ECO after   fast  setup wns   141.8 tns       0.0  hold wns    -2.2 tns      -3.2
+
+.. list-table::
+   :header-rows: 1
+
+   * - route ECO
+     - skew buffers
+     - setup SS after the route (ps)
+     - setup TNS SS (ps)
+     - hold FF after the route (ps)
+   * - without useful skew (commit 7eb8ef7)
+     - 0
+     - -53.9
+     - -886.4
+     - +3.3
+   * - with useful skew (commit dcd785a)
+     - 95
+     - -16.4
+     - -54.8
+     - -2.2
+
+The reroute again cost about 26 ps against the sized figure, but from a point 40 ps better. Port registers were
+still delayed in that run, so its port skew may be worse than the sixth pass's.
 
 What failed or went unchecked
 -----------------------------
@@ -169,4 +201,4 @@ inputs count from a ``reg_clk`` register and meet hold. The flow repairs hold un
 so it never sees this budget. The worst register of the clock-pin slew and that of the port skew each hang
 directly on an ``ICGx5`` copy that drives 16 registers (``u_mem_issue/_6853__copy3`` and ``u_mem_issue/_6848_``).
 The other registers over either limit have not been traced, and neither miss has been analysed further. ``runs/signoff.csv`` has no
-row yet. The useful-skew step has not yet run through a routed ECO to sign-off.
+row yet. The useful-skew step has been through one routed ECO, without the port-path rule, and not yet through sign-off.

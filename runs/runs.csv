@@ -29,3 +29,4 @@ pass6-grt,7adcd03,8,global route with hold repair before it and setup repair,681
 pass6-route,7adcd03,8,detailed route; extracted slack in the route ECO before repair (after sizing and hold: +3.7 setup and +5.0 hold; reroute stopped),68148,86967,52.00,-50.1,-1890.0,-17.7,,0,13_hold_delay_cells.rst
 pass6-signoff,7eb8ef7,8,route ECO with its whole-block reroute; final stage; sign-off run (hold is shift mode at FF),68148,86967,52.00,-53.9,-871.8,-16.4,0,0,15_sixth_pass_signoff.rst
 useful-skew-scratch,dcd785a,8,useful skew on the sixth pass's routed database before sizing and hold repair,68148,,,-13.9,-39.0,-29.5,,,15_sixth_pass_signoff.rst
+eco-useful-skew,dcd785a,8,route ECO with useful skew (95 buffers; port registers included) on the sixth pass's route; whole-block reroute; no sign-off run,68148,86967,,-16.4,-54.8,-2.2,,0,15_sixth_pass_signoff.rst

@@ -22,9 +22,10 @@ views and a sign-off report of every group in both modes:
 The RTL comparison and the structure check pass on this netlist; they failed only on their pending rows, which are
 now removed. Open are setup at SS (-53.9 ps on 64 endpoints), hold in the shift mode (-16.4 ps at FF), slew on 5 to
 53 pins, clock-pin slew at TT and port-register skew, RC correlation and stage margins. Every setup miss is a capture
-clocked 54 to 93 ps before its launch, and the route ECO now delays such captures' clocks (commit dcd785a), which took
-a scratch copy of the routed block from -53.9 to -13.9 ps before hold repair and sizing. That ECO has not yet run
-through routing to sign-off. A run from an empty build folder takes about 7.5 hours, so the stages are built in
+clocked 54 to 93 ps before its launch, and the route ECO now delays such captures' clocks (commit dcd785a). A route
+ECO with that step on the same detailed route came out at -16.4 ps setup at SS (TNS -54.8) and -2.2 ps hold at FF
+after its reroute, against -53.9 and +3.3 ps without it; its sign-off run has not been made, and the step has since
+learned to leave port registers alone (commit ee7659f). A run from an empty build folder takes about 7.5 hours, so the stages are built in
 more than one working session. The CI sequence passed on a clean clone of commit 9bd4fb9 with an empty HOME ("3
 passed, 0 failed", about 42 minutes beside the flow run). The RTL is frozen at commit 89f69d9 (see below).
 
