@@ -26,8 +26,8 @@ clocked 54 to 93 ps before its launch, and the route ECO now delays such capture
 ECO with that step on the same detailed route came out at -16.4 ps setup at SS (TNS -54.8) and -2.2 ps hold at FF
 after its reroute, against -53.9 and +3.3 ps without it; its sign-off run has not been made, and the step has since
 learned to leave port registers alone (commit ee7659f). A run from an empty build folder takes about 7.5 hours, so the stages are built in
-more than one working session. The CI sequence passed on a clean clone of commit 9bd4fb9 with an empty HOME ("3
-passed, 0 failed", about 42 minutes beside the flow run). The RTL is frozen at commit 89f69d9 (see below).
+more than one working session. The CI sequence passed on a clean clone of commit cec5905 with an empty HOME ("3
+passed, 0 failed", about 38 minutes). The RTL is frozen at commit 89f69d9 (see below).
 
 ## Targets and results
 
@@ -35,7 +35,7 @@ passed, 0 failed", about 42 minutes beside the flow run). The RTL is frozen at c
 d1e50d5, with the tree and global-route steps of commit 7adcd03 (run record 13), and `make signoff` at commit 7eb8ef7
 ran its route ECO, final stage, views, the project's own checks and `signoff run signoff/vbe.toml` (run record 15,
 report in `build/signoff/full`). "pass 2" is the placement of run record 04. "CI" is `bash .ci/run` on a clean clone
-of commit 9bd4fb9 ("3 passed, 0 failed"), from which the bench figures come.
+of commit cec5905 ("3 passed, 0 failed"), from which the bench figures come.
 
 | target | limit | result | run | state |
 |---|---|---|---|---|
@@ -103,7 +103,7 @@ The next steps are the route ECO's useful-skew step through routing to sign-off,
 gated leaves that drive 16 registers over a wide area (clock-pin slew, port skew), hold repair under the shift-mode
 constraints, and a refit of the RC table to the extracted medians, which needs a pass from synthesis. A detailed
 route of this block takes about 2 hours at 14 threads and up to 36 GB, and the ECO's route over an hour, so only one
-runs at a time. The CI sequence took about 42 minutes on this machine beside a flow run, against an aim of 20.
+runs at a time. The CI sequence took about 38 minutes on this machine, against an aim of 20.
 
 ## Using it
 
