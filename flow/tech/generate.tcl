@@ -187,12 +187,11 @@ proc table {key} {
   return [dict get $::tables $key]
 }
 
-# per-layer RC. Resistance is the rules' own. Capacitance is that of a wire between the layers
-# below and above, each neighbour track taken in use with the share given here, between the
-# isolated wire and one with both neighbours at minimum spacing. The shares are the routed track
-# use seen on this kit, and the RC correlation run refits them.
+# per-layer RC from the rules. Resistance is the rules' own. Capacitance is that of a wire between the layers below
+# and above, each neighbour track taken in use with the share given here, between the isolated wire and one with both
+# neighbours at minimum spacing.
 set track_use {M1 0.5 M2 0.9 M3 0.65 M4 0.75 M5 0.65 M6 0.55 M7 0.3 M8 0.3 M9 0.3}
-set rc {}
+set rules_rc {}
 foreach layer [lsort [dict keys $layers]] {
   set n [string range $layer 1 end]
   set resistance [lindex [lindex [table "$n RESOVER 0"] 0] 3]
@@ -213,7 +212,39 @@ foreach layer [lsort [dict keys $layers]] {
   if {$isolated eq ""} { set isolated [lindex [lindex $rows end] 2] }
   set share [dict get $track_use $layer]
   set capacitance [expr {1000.0 * ($isolated + $share * ($dense - $isolated))}]
-  dict set rc $layer [list [expr {1.0 * $resistance}] $capacitance]
+  dict set rules_rc $layer [list [expr {1.0 * $resistance}] $capacitance]
+}
+
+# factors fitted on a routed and extracted pass by fit_rc.py
+set fit {}
+foreach line [split [slurp [need [file dirname [info script]]/rc_fit.txt]] \n] {
+  if {[regexp {^(layer|signal|clock) (.*)$} $line -> kind values]} {
+    if {$kind eq "layer"} {
+      dict set fit [lindex $values 0] [lrange $values 1 end]
+    } else {
+      dict set fit $kind $values
+    }
+  }
+}
+set rc {}
+dict for {layer values} $rules_rc {
+  if {![dict exists $fit $layer]} { fail "rc_fit.txt has no factors for $layer" }
+  lassign $values resistance capacitance
+  dict set rc $layer [list [expr {$resistance * [dict get $fit $layer resistance]}] \
+    [expr {$capacitance * [dict get $fit $layer capacitance]}]]
+}
+set wire_rc {}
+foreach kind {signal clock} {
+  if {![dict exists $fit $kind]} { fail "rc_fit.txt has no $kind row" }
+  set resistance 0.0
+  set capacitance 0.0
+  dict for {layer share} [dict get $fit $kind shares] {
+    lassign [dict get $rules_rc $layer] r c
+    set resistance [expr {$resistance + $share * $r}]
+    set capacitance [expr {$capacitance + $share * $c}]
+  }
+  dict set wire_rc $kind [list [expr {$resistance * [dict get $fit $kind resistance]}] \
+    [expr {$capacitance * [dict get $fit $kind capacitance]}]]
 }
 
 # via resistance comes from the platform alone: neither the rules nor the LEF give it
@@ -242,24 +273,25 @@ puts $file "set clock_inverters {$clock_inverters}"
 puts $file "set clock_gates {$clock_gates}"
 close $file
 
-set file [open $out/rc.tcl w]
-dict for {layer values} $rc {
-  lassign $values resistance capacitance
-  puts $file [format "set_layer_rc -layer %s -resistance %.5e -capacitance %.5e" $layer $resistance $capacitance]
+proc write_rc {path rc vias wire_rc} {
+  set file [open $path w]
+  dict for {layer values} $rc {
+    lassign $values resistance capacitance
+    puts $file [format "set_layer_rc -layer %s -resistance %.5e -capacitance %.5e" $layer $resistance $capacitance]
+  }
+  foreach {via value} $vias {
+    puts $file "set_layer_rc -via $via -resistance $value"
+  }
+  dict for {kind values} $wire_rc {
+    lassign $values resistance capacitance
+    puts $file [format "set_wire_rc -%s -resistance %.5e -capacitance %.5e" $kind $resistance $capacitance]
+  }
+  close $file
 }
-foreach {via value} $vias {
-  puts $file "set_layer_rc -via $via -resistance $value"
-}
-set resistance 0.0
-set capacitance 0.0
-foreach layer {M2 M3 M4 M5} {
-  lassign [dict get $rc $layer] r c
-  set resistance [expr {$resistance + $r / 4}]
-  set capacitance [expr {$capacitance + $c / 4}]
-}
-puts $file [format "set_wire_rc -signal -resistance %.5e -capacitance %.5e" $resistance $capacitance]
-puts $file "set_wire_rc -clock -layer M5"
-close $file
+write_rc $out/rc.tcl $rc $vias $wire_rc
+
+# the rules' values alone, which fit_rc.py reads
+write_rc $out/rc_rules.tcl $rules_rc $vias {}
 
 # setup margins in ps, the least slack each stage's repair aims for
 set file [open $out/margins.tcl w]
