@@ -293,11 +293,17 @@ write_rc $out/rc.tcl $rc $vias $wire_rc
 # the rules' values alone, which fit_rc.py reads
 write_rc $out/rc_rules.tcl $rules_rc $vias {}
 
-# setup margins in ps, the least slack each stage's repair aims for
+# setup margins in ps, the least slack each stage's repair aims for, from the measured shift of endpoint slack between
+# each stage's estimate and extraction (fit_margins.py)
+set margins {}
+foreach line [split [slurp [need [file dirname [info script]]/margins.txt]] \n] {
+  if {[regexp {^(place|cts|grt) .* (\d+)$} $line -> stage margin]} { dict set margins $stage $margin }
+}
 set file [open $out/margins.tcl w]
-puts $file "set setup_margin(place) 50"
-puts $file "set setup_margin(cts) 30"
-puts $file "set setup_margin(grt) 15"
+foreach stage {place cts grt} {
+  if {![dict exists $margins $stage]} { fail "margins.txt gives no margin for $stage" }
+  puts $file "set setup_margin($stage) [dict get $margins $stage]"
+}
 close $file
 
 puts "generate.tcl: [llength $dont_use] don't-use entries, [expr {[llength $scan_map] / 2}] scan twins,\
