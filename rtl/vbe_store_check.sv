@@ -250,6 +250,18 @@ module vbe_store_check
 
   for (genvar b = 0; b < TAG_BANKS; b++) begin : g_bank
 
+    // Each bank keeps its own copy of the clear walk's state, so that the shared register does not fan out to all
+    // four banks' ports. The keep attribute stops synthesis from merging the copies back into one.
+    (* keep *) logic bank_clearing;
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        bank_clearing <= 1'b1;
+      end else if (clearing) begin
+        bank_clearing <= ~clear_last;
+      end
+    end
+
     // read-modify-write of one way: read at the accepting edge, merged at the next and written at the one after
     logic                fill_here;
     logic                evict_here;
@@ -351,7 +363,7 @@ module vbe_store_check
     logic read;
 
     assign held = fill_waiting & fill_here & (|(offer_held & read_beats));
-    assign read = (|waiting) & ~held & ~change_read & ~change_write & ~clearing;
+    assign read = (|waiting) & ~held & ~change_read & ~change_write & ~bank_clearing;
 
     assign bank_read[b] = read;
     assign bank_read_beats[b] = read_beats;
@@ -413,11 +425,11 @@ module vbe_store_check
     logic             bank_write;
     logic [ROW_W-1:0] bank_address;
 
-    assign bank_enable = clearing | change_read | change_write | read;
-    assign bank_write = clearing | change_write;
+    assign bank_enable = bank_clearing | change_read | change_write | read;
+    assign bank_write = bank_clearing | change_write;
 
     always_comb begin
-      if (clearing) begin
+      if (bank_clearing) begin
         bank_address = clear_row;
       end else if (change_read) begin
         bank_address = change_source_row;
