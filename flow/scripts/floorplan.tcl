@@ -1,6 +1,3 @@
-# The outline is sized from the synthesised netlist: A is the placed area of cells, taps and macros expected after the
-# clock tree and hold repair, the core is sqrt(A / (0.53 x 1.5)) wide and 1.5 times as tall.
-
 set_dont_use $::env(DONT_USE_CELLS)
 
 # The flow leaves scan_en free so that shift paths get hold repair. scan_en changes only around scan shift, whose 10 ns
@@ -10,6 +7,10 @@ set_false_path -setup -from [get_ports scan_en]
 
 source $::env(TECH_DIR)/margins.tcl
 set ::env(SETUP_SLACK_MARGIN) $setup_margin(place)
+
+# Data nets are bounded to 24 loads for every repair after this point. The sixth pass's worst setup paths and slews lay
+# on a store-check net of 68 loads behind one driver.
+set_max_fanout 24 [current_design]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -52,21 +53,15 @@ set clock_area [expr {ceil($flops / 20.0) * [master_area [lindex $clock_buffers 
 set hold_area [expr {(5 * $macro_inputs + 0.3 * $flops) * [master_area $::env(HOLD_BUF_CELL)]}]
 set repair_area [expr {0.08 * $cell_area}]
 
-# taps: endcaps at both ends of about three row segments a row, and a tap every 25 um
-proc core_width {area} {
-  set site 0.054
-  return [expr {ceil(sqrt($area / (0.53 * 1.5)) / $site) * $site}]
-}
+# outline
+# The core is fixed at the figures measured at RTL freeze: cells, taps and macros of 19,997 um2 at 53% utilisation,
+# 1.5 times as tall as wide, on the site and row grid. The netlist's own estimate below is reported against it.
+set width 158.598
+set height 237.870
+set rows [expr {round($height / 0.27)}]
+set taps [expr {$rows * (6 + ceil($width / 25.0))}]
 set tap_area [master_area $::env(TAP_CELL_NAME)]
-set area [expr {$cell_area + $clock_area + $hold_area + $repair_area + $macro_area}]
-for {set pass 0} {$pass < 2} {incr pass} {
-  set width [core_width [expr {$area + 0.0}]]
-  set rows [expr {floor(1.5 * $width / 0.27)}]
-  set taps [expr {$rows * (6 + ceil($width / 25.0))}]
-  set area [expr {$cell_area + $clock_area + $hold_area + $repair_area + $macro_area + $taps * $tap_area}]
-}
-set width [core_width $area]
-set height [expr {ceil(1.5 * $width / 0.27) * 0.27}]
+set area [expr {$cell_area + $clock_area + $hold_area + $repair_area + $macro_area + $taps * $tap_area}]
 
 # the macro plan needs this much width: west strip, reorder columns and their channel, at least 20 um of centre,
 # tag pairs and their channel, east strip, with halos (flow/scripts/macros.tcl)
@@ -74,7 +69,7 @@ set regfile [$db findMaster fakeregfile_128x64]
 set tagbank [$db findMaster fakeram_256x128]
 set needed [expr {2 * 10.0 + 2 * [$regfile getWidth] / double($dbu) + 10.0 + 24.0 + 2 * [$tagbank getWidth] / double($dbu) + 12.0}]
 if {$width < $needed} {
-  utl::error FLW 911 [format "the core is %.2f um wide at 53%% utilisation, but the macro plan needs %.2f um" $width $needed]
+  utl::error FLW 911 [format "the core is %.2f um wide, but the macro plan needs %.2f um" $width $needed]
 }
 
 set margin 2.16
@@ -90,5 +85,7 @@ foreach {label value} [list \
 puts $report [format "%-16s %10d" "flops" $flops]
 puts $report [format "%-16s %10d" "macro inputs" $macro_inputs]
 puts $report [format "%-16s %10.3f x %.3f um" "core" $width $height]
+puts $report [format "%-16s %10.1f %%" "utilisation" [expr {100.0 * $area / ($width * $height)}]]
 close $report
-utl::info FLW 912 [format "floorplan: A %.1f um2, core %.3f x %.3f um, die %s" $area $width $height $::env(DIE_AREA)]
+utl::info FLW 912 [format "floorplan: A %.1f um2 (%.1f%% of the core), core %.3f x %.3f um, die %s" $area \
+  [expr {100.0 * $area / ($width * $height)}] $width $height $::env(DIE_AREA)]
