@@ -31,11 +31,12 @@ utl::info FLW 941 "[llength $::macro_clock_pins] macro clock pins taken off thei
 # clock gates split by location
 # A gate whose registers hang under a tree of their own sees the clock 90 to 130 ps before them, and its enable
 # loses that much against the registers that launch it. Each synthesised gate is therefore cloned until no copy
-# drives more than CLOCK_GATE_MAX_FLOPS registers, the registers of each copy taken from one half of a recursive
-# split by location, and the copy is placed at their centre. Only the clock root and the divider's gated clock get a
-# tree, so that each copy drives its registers directly.
+# drives more than CLOCK_GATE_MAX_FLOPS registers and no copy's registers span more than CLOCK_GATE_MAX_SPAN um in
+# width plus height, the registers of each copy taken from one half of a recursive split by location, and the copy is
+# placed at their centre. Only the clock root and the divider's gated clock get a tree, so that each copy drives its
+# registers directly. Without the span bound the sixth pass had copies whose 16 registers spread over 60 by 57 um,
+# with 174 ps of clock slew at TT.
 proc split_by_location {loads count} {
-  if {$count <= 1} { return [list $loads] }
   set xs {}
   set ys {}
   foreach load $loads {
@@ -45,6 +46,8 @@ proc split_by_location {loads count} {
   }
   set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= 1 && ($span_x + $span_y <= $::max_span || [llength $loads] == 1)} { return [list $loads] }
+  set count [expr {max($count, 2)}]
   set axis [expr {$span_x >= $span_y ? 1 : 2}]
   set keyed {}
   foreach load $loads {
@@ -60,6 +63,7 @@ proc split_by_location {loads count} {
 
 source $::env(TECH_DIR)/clock_cells.tcl
 set limit $::env(CLOCK_GATE_MAX_FLOPS)
+set ::max_span [expr {$::env(CLOCK_GATE_MAX_SPAN) * [$block getDbUnitsPerMicron]}]
 set divider_gate u_clock_divider/u_clock_gate/u_cell
 set gates {}
 foreach inst [$block getInsts] {

@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # Each clock net below a net, through buffers and inverters, as {net leaf}: leaf is 1 when the net drives anything
@@ -72,11 +73,30 @@ foreach entry $tree {
 utl::info FLW 945 "$swapped fast-flavour clock buffers moved to the main flavour"
 
 # macro clock pins onto the register tree
-# Each pin joins the leaf net of registers, below the net it was taken from, whose driver stands nearest to the pin.
+# Each macro gets a buffer of its own beside the leaf buffer of registers, below the net it was taken from, that stands
+# nearest to it, so that it sees the clock one buffer below the same branch. Hung on the leaf net itself, a reorder
+# bank's two clock pins of 25 fF each, two banks to a leaf, drove that leaf's registers to 145 ps of slew at TT in the
+# sixth pass.
+set macro_buffer [lindex $clock_buffers end]
+set macro_pins {}
 foreach entry $::macro_clock_pins {
-  lassign $entry inst_name pin_name source
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  lassign [$iterm getAvgXY] found pin_x pin_y
+  dict lappend macro_pins [lindex $entry 0] $entry
+}
+set index 0
+dict for {inst_name entries} $macro_pins {
+  set source [lindex [lindex $entries 0] 2]
+  set iterms {}
+  set sum_x 0
+  set sum_y 0
+  foreach entry $entries {
+    set iterm [[$block findInst $inst_name] findITerm [lindex $entry 1]]
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    lappend iterms $iterm
+  }
+  set pin_x [expr {$sum_x / [llength $iterms]}]
+  set pin_y [expr {$sum_y / [llength $iterms]}]
   if {[lindex $source 0] eq "port"} {
     set start [[$block findBTerm [lindex $source 1]] getNet]
   } else {
@@ -100,11 +120,21 @@ foreach entry $::macro_clock_pins {
       set best_distance $distance
     }
   }
-  if {$best eq ""} { utl::error FLW 942 "no leaf of the clock tree from $source for $inst_name/$pin_name" }
-  $iterm connect $best
-  utl::info FLW 943 [format "%s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$best getName] \
-    [expr {$best_distance / double($dbu)}]]
+  if {$best eq ""} { utl::error FLW 942 "no leaf of the clock tree from $source for $inst_name" }
+  set parent [[[$best getFirstOutput] getInst] findITerm A]
+  set buffer [odb::dbInst_create $block [$db findMaster $macro_buffer] "clkbuf_macro_$index"]
+  set net [odb::dbNet_create $block "clknet_macro_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$parent getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms { $iterm connect $net }
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 943 [format "%s on its own %s below %s, %.1f um from the leaf driver" $inst_name $macro_buffer \
+    [[$parent getNet] getName] [expr {$best_distance / double($dbu)}]]
+  incr index
 }
+global_connect
 
 # divider gate on the level of the tree that balances reg_clk with clk
 # The tree builder hangs the divider's gate on a leaf and builds the register domain's tree below it, so its
