@@ -19,11 +19,15 @@ proc report_slack {label} {
 }
 report_slack before
 
-# cells as routed
+# cells as routed, for the sessions after this one
 set routed [dict create]
+set file [open $::env(RESULTS_DIR)/5_2_route_cells.tsv w]
 foreach inst [$block getInsts] {
-  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  dict set routed [$inst getName] $state
+  puts $file [join [list [$inst getName] {*}$state] \t]
 }
+close $file
 
 # setup and hold repair, with only new and resized cells free to move
 foreach inst [$block getInsts] {
@@ -37,6 +41,12 @@ source $::env(FLOW_SCRIPTS)/useful_skew.tcl
 delay_failing_captures $::env(ECO_SETUP_MARGIN) 3
 report_slack skew
 
+# slew and load, ahead of setup, whose sizing then covers the new buffers
+if {[catch {repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose} message]} {
+  puts "ECO repair_design stopped: $message"
+}
+report_slack design
+
 # Setup is repaired by sizing and pin swaps alone. Moves that insert buffers need global routes, which a loaded routed
 # database lacks, and stopped with RSZ-0074.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap -repair_tns 100 -verbose
@@ -47,9 +57,11 @@ report_slack setup
 repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -max_buffer_percent 5 -verbose
 
+report_slack hold
+
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] ne [[$inst getMaster] getName]} {
+  if {![dict exists $routed $name] || [lindex [dict get $routed $name] 0] ne [[$inst getMaster] getName]} {
     $inst setPlacementStatus PLACED
   }
 }
@@ -64,89 +76,10 @@ if {[catch {detailed_placement}]} {
   detailed_placement
 }
 check_placement -verbose
-
-# reroute the nets of every changed or moved cell
-set nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]
-      && [lindex [dict get $routed $name] 1] eq [$inst getLocation]} {
-    continue
-  }
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO [expr {[llength [$block getInsts]] - [dict size $routed]}] cells added, [dict size $nets] nets to reroute"
-global_route -end_incremental
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $routed $name]} {
     $inst setPlacementStatus [lindex [dict get $routed $name] 2]
   }
 }
-
-set arguments [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1]
-append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-# With no cell added, moved or resized there is nothing to reroute.
-if {[dict size $nets] == 0} {
-  puts "ECO no net to reroute"
-}
-
-# The router can stop on a pin without an access point (DRT-1231) on a net that was not touched. The nets named in
-# its message lose their wires too, and the route runs again.
-for {set attempt 1} {[dict size $nets] > 0 && [catch {detailed_route {*}$arguments} message]} {incr attempt} {
-  set named 0
-  foreach word [regexp -all -inline {[^\s'"(),]+} $message] {
-    set net NULL
-    set term [$block findITerm $word]
-    if {$term ne "NULL"} {
-      set net [$term getNet]
-    } elseif {[set found [$block findNet $word]] ne "NULL"} {
-      set net $found
-    }
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr named
-    }
-  }
-  if {$named == 0 || $attempt >= 5} {
-    error "ECO detailed route failed: $message"
-  }
-  puts "ECO detailed route stopped ($message); $named named nets unrouted, routing again"
-}
-
-# antennas on the rerouted nets
-set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  detailed_route {*}$arguments
-  incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_2_route_eco_antennas.log
-if {![design_is_routed]} {
-  error "the ECO left unrouted nets"
-}
-
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-
-# slack on the rerouted design
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco.spef
-}
-report_slack after
-report_design_area
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco_func.odb
