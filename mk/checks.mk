@@ -59,6 +59,22 @@ check-stage-margins:
 	  python3 flow/check/stage_margins.py $(GLOBAL_ROUTE_SLACK) $(or $(EXTRACTED_SLACK),$(CHECK_DIR)/extracted_slack.txt) \
 	    $(STAGE_MARGINS)"
 
+# the gate before detailed routing: setup against the global-route margin, hold, design rules, clock-pin slew at TT and
+# port-register skew at each corner, on the global route's parasitics
+GATE_DB ?= $(FLOW_RESULTS)/5_1_grt.odb
+GATE_SDC ?= $(FLOW_RESULTS)/5_1_grt.sdc
+GATE_SPEF ?= $(FLOW_RESULTS)/5_global_route_slow.spef
+check-global-route:
+	@mkdir -p $(CHECK_DIR)
+	@$(VERDICT) global-route $(CHECK_DIR)/global_route.log bash -c "\
+	  $(if $(GATE_FIGURES),true,for corner in slow typical fast; do \
+	    $(CHECK_ORFS) CORNERS=\$$corner RUN_SCRIPT=$(CURDIR)/flow/check/global_route.tcl RUN_LOG_NAME_STEM=check_global_route_\$$corner \
+	      GATE_DB=$(abspath $(GATE_DB)) GATE_SDC=$(abspath $(GATE_SDC)) GATE_SPEF=$(abspath $(GATE_SPEF)) \
+	      GATE_FIGURES=$(abspath $(CHECK_DIR))/global_route_\$$corner.txt || exit 1; \
+	  done) && \
+	  python3 flow/check/global_route.py $(or $(GATE_FIGURES),$(CHECK_DIR)/global_route_slow.txt \
+	    $(CHECK_DIR)/global_route_typical.txt $(CHECK_DIR)/global_route_fast.txt) $(TECH_BUILD)/margins.tcl"
+
 # utilisation after the clock tree and hold repair, skew and insertion delay of both clocks at SS and FF
 check-clock-tree:
 	@mkdir -p $(CHECK_DIR)
@@ -78,6 +94,7 @@ VT_MIX_CASES = $(wildcard tests/cases/vt_mix_*.tcl)
 RC_CASES = $(wildcard tests/cases/rc_correlation_*.spef)
 MARGIN_CASES = $(wildcard tests/cases/stage_margins_*.txt)
 CLOCK_TREE_CASES = $(wildcard tests/cases/clock_tree_*.tcl)
+GATE_CASES = $(wildcard tests/cases/global_route_typical_*.txt)
 
 # case FILE, check NAME, then the command that runs the check on the bad input
 define expect_failure
@@ -105,7 +122,7 @@ endef
 
 check-cases:
 	@mkdir -p $(CASES_BUILD)
-	@for cases in "$(RESET_CASES)" "$(VT_MIX_CASES)" "$(RC_CASES)" "$(MARGIN_CASES)" "$(CLOCK_TREE_CASES)"; do \
+	@for cases in "$(RESET_CASES)" "$(VT_MIX_CASES)" "$(RC_CASES)" "$(MARGIN_CASES)" "$(CLOCK_TREE_CASES)" "$(GATE_CASES)"; do \
 	  test -n "$$cases" || { echo "a check has no bad case in tests/cases"; exit 1; }; \
 	done
 	@$(expect_failure); \
@@ -124,6 +141,12 @@ check-cases:
 	  expect_failure $$file rc-correlation $(MAKE) --no-print-directory check-rc-correlation \
 	    GLOBAL_ROUTE_SPEF=tests/cases/global_route_estimate.spef FINAL_SPEF=$$file NET_WIRES=tests/cases/routed_net_wires.tsv \
 	    CHECK_DIR=$(CASES_BUILD)/$$(basename $$file .spef) || exit 1; \
+	done
+	@$(expect_failure); \
+	for file in $(GATE_CASES); do \
+	  expect_failure $$file global-route $(MAKE) --no-print-directory check-global-route \
+	    GATE_FIGURES="tests/cases/global_route_good_slow.txt $$file tests/cases/global_route_good_fast.txt" \
+	    CHECK_DIR=$(CASES_BUILD)/$$(basename $$file .txt) || exit 1; \
 	done
 	@$(expect_failure); \
 	for file in $(MARGIN_CASES); do \
