@@ -217,8 +217,13 @@ arrival, so they can be read again after the tree. A stage that reads ``func.sdc
 Floorplan
 ---------
 
-**Outline.** ``floorplan.tcl`` sizes the core from the netlist after the scan swap. ``A`` is the placed area of
-cells, taps and macros expected after the clock tree and hold repair:
+**Outline.** The core is fixed at 158.598 by 237.870 um, the size measured at RTL freeze: cells, taps and macros of
+19,997 um2 at 53% utilisation, 1.5 times as tall as wide, on the site and row grid. The die adds 2.16 um on every
+side, eight rows and forty sites, so that the core stays on both grids, and measures 162.918 by 242.190 um
+(39,457 um2, against the goal of at most 39,460 um2). The outline no longer follows each netlist: the sixth pass sized
+its core from its own estimate and missed the goal by 247 um2. ``floorplan.tcl`` still estimates ``A``, the placed
+area of cells, taps and macros expected after the clock tree and hold repair, and reports it against the fixed core
+in ``reports/.../floorplan_size.txt``:
 
 .. list-table::
    :header-rows: 1
@@ -235,15 +240,13 @@ cells, taps and macros expected after the clock tree and hold repair:
    * - timing repair
      - 8% of the logic cells, the growth seen from the scan netlist to routing on a run that meets its clock
    * - taps
-     - end caps at both ends of about three row segments a row and a tap every 25 um, estimated from the outline and
-       iterated once
+     - end caps at both ends of about three row segments a row and a tap every 25 um
    * - macros
      - the 12 macros from their LEF
 
-The core is ``sqrt(A / (0.53 x 1.5))`` wide, rounded up to the site, and 1.5 times as tall, rounded up to a row. The
-die adds 2.16 um on every side, eight rows and forty sites, so the core stays on both grids.
-``reports/.../floorplan_size.txt`` lists each term. The step stops if the outline is narrower than the macro plan
-needs.
+The step stops if the outline is narrower than the macro plan needs. It also bounds every data net to 24 loads
+(``set_max_fanout``) for the repairs that follow. The written constraints carry the bound to every later stage. The
+sixth pass's worst setup paths and slews lay on a store-check net of 68 loads behind one driver.
 
 **Macros.** ``macros.tcl`` finds the macros by master. The reorder banks stand in two columns of four from the
 south-west corner, the west column mirrored (``MY``) and the east column upright, so that both face the 10 um channel
@@ -297,10 +300,11 @@ generated one before its reports and connects the supply pins of the cells that 
 Clock tree
 ----------
 
-The tree is built from the generated clock buffers, with the strongest at the root. It runs from the ``clk`` port
-through every clock gate, so that ``reg_clk`` has its own branch below the divider's gate
-(``u_clock_divider/u_clock_gate/u_cell``), and the tree builder balances each gate's branch against the registers on
-``clk`` with delay buffers. Wires are estimated as M5 (``set_wire_rc -clock -layer M5``).
+The tree is built from the generated clock buffers, with the strongest at the root, on two nets alone: ``clk`` and the
+output of the divider's gate (``u_clock_divider/u_clock_gate/u_cell``), which is ``reg_clk``. The tree builder
+takes the other clock gates as sinks of ``clk`` on a tree of their own, balanced against the registers' tree, and
+each gate drives its registers without a tree below it (Clock gates, below). Clock wires are estimated with the
+technology set-up's clock values.
 
 The tree builder's balancer finds no timing path to the registers behind the divider's gate (CTS-0179) and takes
 their latency as nothing. It then pads the gate's clock input with a chain of 17 delay buffers, about 430 ps at the
@@ -311,11 +315,24 @@ main-flavour twin so that the whole tree stays in LVT.
 
 The tree builder would give the 20 macro clock pins (``rclk`` and ``wclk`` of each reorder bank, ``clk`` of each tag
 bank) a tree of their own, whose arrivals miss those of the registers that drive and take the macros' data.
-``clock_tree_prepare.tcl`` therefore takes them off ``clk`` before the tree is built, and ``clock_tree_repair.tcl``
-connects each to the leaf net whose clock buffer stands nearest to the pin. The trunk nets, those that drive only tree
+``clock_tree_prepare.tcl`` therefore takes them off ``clk`` before the tree is built. ``clock_tree_repair.tcl`` then
+gives each macro a ``BUFx24`` of its own beside the leaf buffer of registers that stands nearest to it, driven from the
+same net as that leaf buffer, so that the macro sees the clock one buffer below the same branch as its neighbours.
+The sixth pass hung the pins on the leaf nets themselves: a reorder bank's two clock pins of 25 fF each, two banks to a
+leaf, drove that leaf's registers to 145 ps of clock slew at TT. The trunk nets, those that drive only tree
 buffers, then get a rule of double spacing at the default width. The rule is given after timing repair, since repair
 on nets with a rule has stopped on this kit. A rule of double width as well left the detailed router with RECTONLY
 violations on M4 and M5 wherever a wide trunk met a via or pin, which no later iteration removed (run record 10).
+
+**Clock gates.** Synthesis gives each enable one clock gate. ``clock_tree_prepare.tcl`` clones each gate until no
+copy drives more than ``CLOCK_GATE_MAX_FLOPS`` (16) registers and no copy's registers span more than
+``CLOCK_GATE_MAX_SPAN`` (20 um) in width plus height. The registers of a copy come from one half of a recursive split
+by location, the copy stands at their centre and drives them directly, and it is sized by its load: ``ICGx2`` up to
+six registers, ``ICGx3`` up to twelve and ``ICGx5`` above. Without the span bound the sixth pass had copies whose 16
+registers spread over 60 by 57 um, with 174 ps of clock slew at TT against sign-off's 60 ps. The tree builder clusters
+clock gates as it does macros, by default four to a leaf over up to 168 um, which spread the gates' arrivals over 39
+ps at TT in the sixth pass. ``CTS_ARGS`` clusters them twelve to a leaf within 40 um
+(``-macro_clustering_size``, ``-macro_clustering_max_diameter``).
 
 Before repair, ``scan_restitch.tcl`` reorders the scan chains so that neighbours in a chain share a clock net, which
 removes most of the scan inputs' hold misses (Scan, section Order after the tree).

@@ -8,6 +8,9 @@ export DESIGN_NICKNAME = vbe
 export PLATFORM = asap7
 export WORK_HOME ?= $(PROJECT_DIR)/build/flow
 export NUM_CORES ?= 8
+# The stock metrics reports took three to four minutes at each stage and nothing reads them: each stage writes its own
+# timing report.
+export SKIP_REPORT_METRICS = 1
 
 # technology set-up, generated from the kit by flow/tech/generate.tcl
 TECH_FILES = dont_use.txt scan_map.txt clock_cells.tcl rc.tcl margins.tcl
@@ -71,12 +74,15 @@ export POST_GLOBAL_PLACE_TCL = $(wildcard $(FLOW_SCRIPTS)/scan_stitch.tcl)
 # clock tree
 # The tree is built from the generated clock buffers with no rule of its own: clock_tree_repair.tcl gives the trunks
 # theirs once timing repair is done, since repair on nets with rules has stopped with ODB-0445 on this kit.
+# The tree builder clusters clock gates as it does macros, four to a leaf over up to 168 um, which spread their clock
+# arrivals over 39 ps at TT in the sixth pass: gates are clustered like registers here.
 export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf $(lastword $(CTS_BUF_LIST)) -sink_clustering_enable \
-  -repair_clock_nets -apply_ndr none
+  -macro_clustering_size 12 -macro_clustering_max_diameter 40 -repair_clock_nets -apply_ndr none
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_prepare.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_GATE_MAX_FLOPS = 16
+export CLOCK_GATE_MAX_SPAN = 20
 export CTS_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export HOLD_SLACK_MARGIN = 15
 # Setup repair works on the worst tenth of the violating endpoints: the worst paths lie in the store check's lookup
@@ -96,6 +102,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # eco
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
+export ECO_SLEW_MARGIN = 20
 
 # final
 # Fill names no decap cells, whose metal can break the spacing to routed wires. The platform appends the SLVT fill

@@ -21,7 +21,7 @@ stage_settings = mkdir -p $(FLOW_BUILD)/settings && awk -v section='$(1)' -v nam
    current == "" || current == section' $(FLOW_CONFIG) > $(FLOW_BUILD)/settings/$(2).mk
 
 # inputs of each stage; a stage's own stamp holds the hash of their content and the stamp of the stage before
-TECH_INPUTS = flow/tech/generate.tcl $(KIT)/config.mk $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules \
+TECH_INPUTS = flow/tech/generate.tcl flow/tech/rc_fit.txt flow/tech/margins.txt $(KIT)/config.mk $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules \
   $(KIT)/lef/asap7_tech_1x_201209.lef $(sort $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
   $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*))
 SYNTH_INPUTS = $(FLOW_BUILD)/tech.stamp $(addprefix $(TECH_BUILD)/,dont_use.txt scan_map.txt clock_cells.tcl rc.tcl margins.tcl) \
@@ -34,13 +34,15 @@ CTS_INPUTS = $(FLOW_BUILD)/place.stamp $(FLOW_BUILD)/settings/cts.mk constraints
   flow/scripts/clock_tree_prepare.tcl flow/scripts/clock_tree_repair.tcl flow/scripts/scan_restitch.tcl
 GRT_INPUTS = $(FLOW_BUILD)/cts.stamp $(FLOW_BUILD)/settings/route.mk \
   flow/scripts/global_route_prepare.tcl flow/scripts/global_route_finish.tcl $(wildcard flow/scripts/global_route_slack.tcl)
-ROUTE_INPUTS = $(FLOW_BUILD)/grt.stamp $(FLOW_BUILD)/settings/route.mk
+ROUTE_INPUTS = $(FLOW_BUILD)/grt.stamp $(FLOW_BUILD)/settings/route.mk flow/check/global_route.tcl flow/check/global_route.py
 ECO_INPUTS = $(FLOW_BUILD)/route.stamp $(FLOW_BUILD)/settings/route.mk $(FLOW_BUILD)/settings/eco.mk flow/scripts/route_extract.tcl \
-  flow/scripts/route_eco.tcl flow/scripts/useful_skew.tcl
+  flow/scripts/route_eco.tcl flow/scripts/useful_skew.tcl flow/scripts/route_eco_shift.tcl flow/scripts/route_eco_route.tcl \
+  constraints/shift.sdc
 FINAL_INPUTS = $(FLOW_BUILD)/eco.stamp $(FLOW_BUILD)/settings/final.mk \
   flow/scripts/final_prepare.tcl flow/scripts/final_timing.tcl
 
-# stage NAME, INPUTS, OUTPUT, COMMAND: runs COMMAND unless the stamp matches the inputs' hash and OUTPUT exists
+# stage NAME, INPUTS, OUTPUT, COMMAND: runs COMMAND unless the stamp matches the inputs' hash and OUTPUT exists, and
+# adds the time it took to stage_times.txt
 define flow_stage
 	@mkdir -p $(FLOW_BUILD)
 	@sums=$$(sha256sum $(2)) || exit 1; \
@@ -49,7 +51,9 @@ define flow_stage
 	  echo "$(1): inputs unchanged"; \
 	else \
 	  rm -f $(FLOW_BUILD)/$(1).stamp; \
+	  start=$$(date +%s); \
 	  $(4) || exit 1; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s at $(NUM_CORES) threads" >> $(FLOW_BUILD)/stage_times.txt; \
 	  echo $$hash > $(FLOW_BUILD)/$(1).stamp; \
 	fi
 endef
@@ -81,18 +85,23 @@ grt: cts
 	@$(call stage_settings,routing,route)
 	$(call flow_stage,grt,$(GRT_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,$(ORFS) do-5_1_grt)
 
+# Detailed routing starts only where the global route passes its gate (check-global-route).
 route: grt
 	@$(call stage_settings,routing,route)
 	$(call flow_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_2_route_drt.odb,\
+	  $(MAKE) --no-print-directory check-global-route CHECK_DIR=$(FLOW_CHECKS)/global_route && \
 	  $(ORFS) do-5_2_route && cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb)
 
-# Hold repair on the extracted routed database, then an incremental route of the nets it touched. It reads the router's
-# copy and writes 5_2_route.odb, which the final stage reads.
+# Repair on the extracted routed database: setup, slew and hold in the functional mode, then hold in scan shift, each
+# mode in a session of its own, then an incremental route of the nets they touched. It reads the router's copy and
+# writes 5_2_route.odb, which the final stage reads.
 eco: route
 	@$(call stage_settings,eco,eco)
 	$(call flow_stage,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/5_2_route_eco.spef,\
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_extract.tcl RUN_LOG_NAME_STEM=5_2_route_extract && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco)
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_shift.tcl RUN_LOG_NAME_STEM=5_2_route_eco_shift && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_eco_route)
 
 # fill, the final report with extraction, and the GDS
 final: eco
@@ -199,7 +208,9 @@ signoff:
 	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then record PASS $$check; \
 	    else record FAIL "$$check (build/signoff/$$check.log)"; fi; \
 	  done ) & \
+	start=$$(date +%s); \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(NUM_CORES) > build/signoff/full.log 2>&1; \
+	echo "signoff $$(( $$(date +%s) - start )) s at $(NUM_CORES) threads" >> $(FLOW_BUILD)/stage_times.txt; \
 	verdict=$$(tail -n 1 build/signoff/full.log); \
 	case "$$verdict" in "SIGNOFF PASS"*) record PASS "signoff: $$verdict";; \
 	  *) record FAIL "signoff: $$verdict (build/signoff/full.log)";; esac; \
