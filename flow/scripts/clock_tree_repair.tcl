@@ -216,6 +216,13 @@ source $::env(CTS_SDC_FILE)
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
+# gate enables
+# Each copy of a clock gate loads its enable net: with gates split by span, one merge-table enable drove 60 copies
+# across the core and reached them 470 ps late. Design rules, with the fanout bound of the floorplan, are repaired
+# here ahead of timing repair, which alone did not buffer such nets.
+repair_design -slew_margin 20 -cap_margin 20
+estimate_parasitics -placement
+
 # setup and hold repair at both corners, from the worst endpoints before it
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
