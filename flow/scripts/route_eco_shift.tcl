@@ -10,6 +10,12 @@ foreach corner {slow fast} {
 }
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/shift.sdc
+
+# With scan_en held at 1 the divider's gate has its test enable held, and OpenSTA then passes no clock edge through it,
+# which leaves the register block's registers untimed here while sign-off times them. scan_en is set free again: the
+# shift clock then reaches every register, and the hold checks, which do not depend on the period, cover shift and
+# capture alike.
+unset_case_analysis [get_ports scan_en]
 source $::env(LAYER_PARASITICS_FILE)
 
 proc report_slack {label} {
