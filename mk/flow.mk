@@ -126,12 +126,14 @@ flow-congestion: grt
 	test -s $(FLOW_BUILD)/congestion/tag_banks.png
 	test -s $(FLOW_BUILD)/congestion/tag_banks.txt
 
-# floorplan and scan targets on the placed design; each bad case in tests/cases must fail for its own reason
+# Floorplan and scan targets on a placed database, the detailed placement unless FLOORPLAN_DB names another; each bad
+# case in tests/cases must fail for its own reason.
 FLOORPLAN_CASES = $(wildcard tests/cases/floorplan_*.tcl)
-flow-check: place
+FLOORPLAN_DB ?= $(FLOW_RESULTS)/3_place.odb
+flow-check: $(if $(filter $(FLOW_RESULTS)/3_place.odb,$(FLOORPLAN_DB)),place)
 	@mkdir -p $(FLOW_CHECKS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check/floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_DB=$(CURDIR)/$(FLOW_RESULTS)/3_place.odb > $(FLOW_CHECKS)/floorplan.log 2>&1 \
+	  CHECK_DB=$(abspath $(FLOORPLAN_DB)) > $(FLOW_CHECKS)/floorplan.log 2>&1 \
 	  || { cat $(FLOW_CHECKS)/floorplan.log; exit 1; }
 	grep -q '^FLOORPLAN CHECK PASS$$' $(FLOW_CHECKS)/floorplan.log
 	@test -n "$(FLOORPLAN_CASES)" || { echo "no floorplan cases in tests/cases"; exit 1; }
@@ -140,7 +142,7 @@ flow-check: place
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
 	  test -n "$$expect" || { echo "$$case states no expected failure"; exit 1; }; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/$$case RUN_LOG_NAME_STEM=$$name \
-	    CHECK_DB=$(CURDIR)/$(FLOW_RESULTS)/3_place.odb CASE_DB=$(CURDIR)/$(FLOW_CHECKS)/$$name.odb \
+	    CHECK_DB=$(abspath $(FLOORPLAN_DB)) CASE_DB=$(CURDIR)/$(FLOW_CHECKS)/$$name.odb \
 	    > $(FLOW_CHECKS)/$$name.make.log 2>&1 || { cat $(FLOW_CHECKS)/$$name.make.log; exit 1; }; \
 	  if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check/floorplan.tcl RUN_LOG_NAME_STEM=check_$$name \
 	    CHECK_DB=$(CURDIR)/$(FLOW_CHECKS)/$$name.odb > $(FLOW_CHECKS)/$$name.log 2>&1; then \
@@ -151,17 +153,47 @@ flow-check: place
 	  echo "$$name: failed as expected ($$expect)"; \
 	done
 
-# gate for every landing: constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supplies;
-# its judge must first reject a report with a constraint that matches nothing
-flow-ci: place flow-check
+# CI stops at global placement, whose hook has stitched the chains: resizing and detailed placement run in make place
+# and make signoff. The stamp is the placement stage's inputs, so that a second run reuses the global placement.
+.PHONY: flow-ci-place
+flow-ci-place: floorplan
+	@$(call stage_settings,placement,place)
+	$(call flow_stage,global_place,$(PLACE_INPUTS),$(FLOW_RESULTS)/3_3_place_gp.odb,\
+	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+# Gate for every landing: constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supplies;
+# its judge must first reject a report with a constraint that matches nothing. check_placement and the halo check need
+# every cell on a site, so the gate and the floorplan check judge a copy of the global placement legalized by
+# detailed_placement alone, followed by the detailed placement hook, which connects the supply pins of the cells that
+# placement added. The two modes and the floorplan check run side by side.
+CI_DB := $(FLOW_CHECKS)/ci_place.odb
+CI_THREADS ?= 2
+flow-ci: flow-ci-place
 	@if tclsh flow/check/ci_report.tcl tests/cases/ci_report_unmatched.log; then \
 	  echo "ci_report passed a report with an unmatched constraint"; exit 1; fi
-	@for mode in func shift; do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check/ci.tcl RUN_LOG_NAME_STEM=ci_$$mode CHECK_MODE=$$mode \
-	    CHECK_DB=$(CURDIR)/$(FLOW_RESULTS)/3_place.odb > $(FLOW_CHECKS)/ci_$$mode.log 2>&1 \
-	    || { cat $(FLOW_CHECKS)/ci_$$mode.log; exit 1; }; \
-	  tclsh flow/check/ci_report.tcl $(FLOW_CHECKS)/ci_$$mode.log || exit 1; \
-	done
+	@mkdir -p $(FLOW_CHECKS)
+	@rm -f $(CI_DB)
+	@printf '%s\n' 'source $$::env(SCRIPTS_DIR)/load.tcl' 'load_design 3_3_place_gp.odb 2_floorplan.sdc' \
+	  detailed_placement 'source $$::env(POST_DETAIL_PLACE_TCL)' 'write_db $(CURDIR)/$(CI_DB)' > $(FLOW_CHECKS)/ci_place.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(FLOW_CHECKS)/ci_place.tcl RUN_LOG_NAME_STEM=ci_place \
+	  > $(FLOW_CHECKS)/ci_place.log 2>&1 && test -f $(CI_DB) || { cat $(FLOW_CHECKS)/ci_place.log; exit 1; }
+	@$(MAKE) --no-print-directory flow-check FLOORPLAN_DB=$(CI_DB) > $(FLOW_CHECKS)/flow_check.log 2>&1 & floorplan=$$!; \
+	for mode in func shift; do \
+	  $(ORFS) NUM_CORES=$(CI_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/check/ci.tcl RUN_LOG_NAME_STEM=ci_$$mode \
+	    CHECK_MODE=$$mode CHECK_DB=$(CURDIR)/$(CI_DB) > $(FLOW_CHECKS)/ci_$$mode.log 2>&1 & \
+	  eval "job_$$mode=$$!"; \
+	done; \
+	failed=0; \
+	for mode in func shift; do \
+	  if eval "wait \$$job_$$mode"; then \
+	    tclsh flow/check/ci_report.tcl $(FLOW_CHECKS)/ci_$$mode.log || failed=1; \
+	  else \
+	    cat $(FLOW_CHECKS)/ci_$$mode.log; failed=1; \
+	  fi; \
+	done; \
+	wait $$floorplan || failed=1; \
+	cat $(FLOW_CHECKS)/flow_check.log; \
+	exit $$failed
 
 # hand-off views from the final database, each timing view in a session with its corner alone
 VIEWS := build/views

@@ -3,11 +3,20 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 config=signoff/vbe.toml
-placed=build/flow/results/asap7/vbe/base/3_place.odb
+placed=build/flow/results/asap7/vbe/base/3_3_place_gp.odb
 logs=build/test
 mkdir -p "$logs"
 
-# function checks and the flow run side by side; the function checks use 6 cores, the flow 8
+# The function checks run beside synthesis, which keeps one core busy, and are done before the floorplan starts. The
+# flow's databases do not depend on its thread count.
+cores=${NUM_CORES:-$(nproc)}
+function_jobs=$((cores > 3 ? cores - 2 : 1))
+early_jobs=$((cores > 6 ? cores - 5 : 1))
+
+# ORFS's metric reports took about 90 s of the floorplan and 120 s of global placement, and CI reads none of them.
+# They change no database: the floorplan and placement databases have the same hash with and without them.
+export SKIP_REPORT_METRICS=1
+
 run() {
   local name=$1
   shift
@@ -19,20 +28,28 @@ run() {
 }
 
 rm -f "$logs"/*.result
-run function signoff run "$config" --only lock,design,bench,coverage,mutants --out build/signoff/function -j 6 &
+run function signoff run "$config" --only lock,design,bench,coverage,mutants --out build/signoff/function \
+  -j "$function_jobs" &
 function_job=$!
-run flow make flow-ci NUM_CORES=8
-if [ "$(cat "$logs/flow.result")" = pass ]; then
-  run early signoff run "$config" --early "$placed" --out build/signoff/early
+
+# the early run on the global placement, beside the gate and the floorplan check
+run place make flow-ci-place NUM_CORES="$cores"
+if [ "$(cat "$logs/place.result")" = pass ]; then
+  run early signoff run "$config" --early "$placed" --out build/signoff/early -j "$early_jobs" &
+  early_job=$!
+  run flow make flow-ci NUM_CORES="$cores"
+  wait $early_job
 else
-  echo fail > "$logs/early.result"
-  echo "not run: the flow did not reach placement" > "$logs/early.log"
+  for name in flow early; do
+    echo fail > "$logs/$name.result"
+    echo "not run: the flow did not reach global placement" > "$logs/$name.log"
+  done
 fi
 wait $function_job
 
 passed=0
 failed=0
-for name in function flow early; do
+for name in function place flow early; do
   result=$(cat "$logs/$name.result" 2>/dev/null || echo fail)
   echo "== $name: $result"
   tail -n 25 "$logs/$name.log"
