@@ -13,10 +13,6 @@ cores=${NUM_CORES:-$(nproc)}
 function_jobs=$((cores > 3 ? cores - 2 : 1))
 early_jobs=$((cores > 6 ? cores - 5 : 1))
 
-# ORFS's metric reports took about 90 s of the floorplan and 120 s of global placement, and CI reads none of them.
-# They change no database: the floorplan and placement databases have the same hash with and without them.
-export SKIP_REPORT_METRICS=1
-
 run() {
   local name=$1
   shift
