@@ -83,7 +83,7 @@ reruns the flow from global routing. Every run uses ``NUM_CORES`` threads, 8 unl
      -
      - ``build/flow/checks``
    * - ``make flow-ci``
-     - the stages to placement, ``flow-check``, then the landing gate in both modes
+     - the stages to global placement, then the landing gate in both modes and ``flow-check`` on a legalised copy
      -
      - ``build/flow/checks``
 
@@ -467,7 +467,11 @@ allowance, about 8 points, and above 56% there is no room left for them. ``make 
 each script in ``tests/cases/floorplan_*.tcl``, which spoils a copy of the placed database (a reorder bank moved out
 of its column, a west pin moved to the north edge). Each must fail on the item named in its ``# expect:`` line.
 
-``make flow-ci`` runs the landing gate in both modes on the placed database: the SDC as read, ``check_setup``,
+``make flow-ci`` stops the flow after global placement (``3_3_place_gp.odb``), which CI needs, and legalises a copy of
+it (``checks/ci_place.odb``) with the detailed placer and the project's detailed-placement hook, which connects the
+supply pins. The copy has no resize step and none of the detailed placer's improvement passes, so the legality of the
+real detailed placement is checked by ``make place`` and by ``flow-check`` in ``make signoff``. On the copy it runs
+``flow-check`` and the landing gate in both modes side by side: the SDC as read, ``check_setup``,
 ``check_placement``, ``check_power_grid`` on ``VDD`` and ``VSS``, and a list of supply pins left off their net.
 ``flow/check/ci_report.tcl`` fails on any line of these reports that is not known to mean a clean result, on a missing
 report and on reports cut short. A constraint that matches nothing, an unconstrained endpoint, an illegal macro and an

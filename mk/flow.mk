@@ -222,9 +222,9 @@ views: final
 	done
 
 # The project's own sign-off scripts, each a make target that exits non-zero when its target is missed or it cannot
-# run: the four-state reset simulation, the Vt mix, RC correlation, stage margins, clock skew and insertion delay, and
-# the scan shift simulation.
-OWN_CHECKS = $(OWN_CHECK_TARGETS) check-scan-shift
+# run: the four-state reset simulation, the Vt mix, RC correlation, stage margins, clock skew and insertion delay, the
+# scan shift simulation, and the floorplan and scan check on the detailed placement.
+OWN_CHECKS = $(OWN_CHECK_TARGETS) check-scan-shift flow-check
 
 # Every step runs whatever failed before it, so that one run gives the whole list of what is open. The views and the
 # project's own checks read only the flow's results, so they run beside the sign-off run.
