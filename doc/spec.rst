@@ -477,7 +477,9 @@ repair, the core's width ``W`` and height ``H`` are::
 since 53% of ``W`` times ``1.5 W`` must equal ``A``. The width is rounded to the site (0.054 um) and the height to
 whole rows (0.27 um). The die adds a margin of 2.16 um on every side.
 
-The first estimate takes about 8,500 um2 of cells from the architecture and the macro sizes from the kit's LEF.
+The outline is fixed at the figures measured at RTL freeze (commit 89f69d9), after the clock tree and hold repair of
+that pass. Cells and taps took 12,132 um2 and the twelve macros the 7,865 um2 of the table below, so ``A`` is
+19,997 um2.
 
 .. list-table::
    :header-rows: 1
@@ -495,15 +497,16 @@ The first estimate takes about 8,500 um2 of cells from the architecture and the 
      - 4
      - 5,618 um2
 
-This gives ``A`` = 8,500 + 7,865 = 16,365 um2, a core 143.5 um wide and 215.2 um tall, and a core area of 30,880 um2.
-Tap and end cells, about twelve a row over 797 rows, add about 280 um2 and would make it 144.7 by 217.0 um. The outline
-is derived again at RTL freeze from the area measured after the clock tree and hold repair, and it then joins the
-specification's limits.
+At 53% this gives a core 158.598 um wide (2,937 sites) and 237.870 um tall (881 rows), 37,726 um2. With 2.16 um from
+core to die on each side, the die is 162.918 x 242.190 um, 39,457 um2, against the goal of at most 39,460 um2
+(``die_area_um2`` in the locked limits). The flow's floorplan step must place exactly this core. In the sixth pass
+(``make signoff`` at commit 7eb8ef7) it sized the core from its own estimate of ``A`` (20,119 um2) to 159.084 x
+238.680 um, which gives a die of 163.404 x 243.000 um, 39,707 um2, above the goal.
 
-**Regions.** Positions are measured from the core's south-west corner, with the first estimate's outline, and the
-macro groups include their halos. The reorder group is anchored at the west strip and the south edge, and the tag group
-at the east strip and the north edge, so a new outline moves only the centre's width and the heights of the north-west
-and south-east.
+**Regions.** Positions are measured from the core's south-west corner, with the first estimate's outline (a core
+143.5 um wide and 215.2 um tall), and the macro groups include their halos. The reorder group is anchored at the west
+strip and the south edge, and the tag group at the east strip and the north edge, so a new outline moves only the
+centre's width and the heights of the north-west and south-east.
 
 .. list-table::
    :header-rows: 1
@@ -655,13 +658,96 @@ every port register close to that mean, so the edge registers stay on a balanced
 Sizes and margins
 -----------------
 
-**Cell budget.** The architecture's first budget is about 43,500 logic cells and 6,500 buffers, 50,000 placed cells.
-Finding R11 of the design review showed that leaving out the buffers gives about 57,000 at depth 16. The macro pins
-need about 50 ps of hold at every corner, about five buffers on each driven input: 640 reorder-bank inputs
-(``raddr_in``, ``ren_in``, ``waddr_in``, ``wen_in``, ``wdata_in``, with ``wmask_in`` tied) and 552 tag-bank inputs
-(``addr_in``, ``ce_in``, ``we_in``, ``wd_in``), 5,960 buffers in all. The remaining 540 or so cover the clock tree and
-repair. Scan flops add hold buffers of their own that this budget does not hold. Since the depth is set from the
-measured count, any excess comes out of merge entries, one entry for every 780 cells.
+**Cell budget.** The architecture's estimate was about 43,500 logic cells and 6,500 buffers, 50,000 placed cells,
+the size that the requirement gives. The measured count is well above it. The table gives the synthesised cells of
+each unit at the first synthesis at depth 8 (run record 01) and in the sixth pass (``make signoff`` at commit 7eb8ef7,
+its synthesis report ``synth_stat.txt``). The counts of the reorder buffer and the store check include their 8 and 4
+macros and the wrappers' tie cells.
+
+.. list-table:: Cells by unit
+   :header-rows: 1
+
+   * - unit
+     - estimate
+     - first synthesis, depth 8
+     - sixth pass
+   * - ``vbe_store_check``
+     - 5,000
+     - 15,894
+     - 17,115
+   * - ``vbe_resp``
+     - 6,500
+     - 14,436
+     - 14,391
+   * - ``vbe_merge_table``
+     - 12,500 (depth 16)
+     - 7,625
+     - 7,388
+   * - ``vbe_ingress``
+     - 3,500
+     - 6,968
+     - 6,990
+   * - ``vbe_rob``
+     - 6,000
+     - 6,520
+     - 6,575
+   * - ``vbe_classifier``
+     - 1,500
+     - 4,988
+     - 5,045
+   * - ``vbe_mem_issue``
+     - 2,500
+     - 4,470
+     - 4,462
+   * - ``vbe_addr_gen``
+     - 3,000
+     - 4,304
+     - 4,187
+   * - ``vbe_regs``
+     - 2,500
+     - 1,657
+     - 1,744
+   * - wrappers, synchronisers, write drain and top level
+     - 500
+     - 26
+     - 251
+   * - synthesised
+     - 43,500
+     - 66,888
+     - 68,148
+   * - buffers, hold cells and repair added by the flow
+     - 6,500
+     -
+     - 11,053
+   * - placed standard cells
+     - 50,000
+     -
+     - 79,189
+
+The placed count of the sixth pass is that of its final database, which also holds 7,921 tap cells and the 12
+macros. It is 58% above the requirement's estimate of about 50,000 placed cells. Every unit but the register block and
+the merge table is above its estimate:
+
+* the response unit writes up to sixteen elements a cycle into eight banks through a 16-source multiplexer in front
+  of each bank, and holds two 1,024-bit sector registers;
+* the store check compares four lanes against the four ways of each of four banks, 64 comparators of 31 bits, so that
+  stores keep four elements a cycle at a 64 KB stride;
+* the ingress holds a skid buffer for the 98-bit request and one for the 256-bit store beat, and compares each new
+  instruction's line range with the eight tracker entries;
+* the classifier holds a two-entry queue of 256-bit store beats for the cache path, and the issue unit a two-entry
+  queue of 127-bit requests on each channel;
+* the address generator keeps four 47-bit element addresses and their steps, behind an 88-flop instruction register;
+* the flow adds 11,053 cells against the 6,500 buffers of the estimate, 2,199 of them hold cells by global routing.
+
+The merge table is at the bottom of its range (``MERGE_DEPTH`` 8) and is the only unit whose size the depth sets, so
+no allowed depth brings the block near 50,000. The ``cells`` figure of 100,000 in the locked limits is a ceiling for
+the sign-off's size check, set at twice the planned estimate. It is not a restatement of the estimate, which stays at
+about 50,000, and the difference is recorded as open.
+
+The estimate's 6,500 buffers came from the macro pins, which need about 50 ps of hold at every corner, about five
+buffers on each driven input: 640 reorder-bank inputs (``raddr_in``, ``ren_in``, ``waddr_in``, ``wen_in``,
+``wdata_in``, with ``wmask_in`` tied) and 552 tag-bank inputs (``addr_in``, ``ce_in``, ``we_in``, ``wd_in``), 5,960
+buffers, with about 540 for the clock tree and repair. The hold cells of the scan paths were not in it.
 
 **Merge depth.** ``MERGE_DEPTH`` is planned at 16 and may be set from 8 to 24. Each entry is worth about 780 cells,
 and the table at depth 16 about 12,500. The block is sized by its placed cell count after the clock tree and hold
