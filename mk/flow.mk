@@ -163,22 +163,44 @@ flow-ci: place flow-check
 	  tclsh flow/check/ci_report.tcl $(FLOW_CHECKS)/ci_$$mode.log || exit 1; \
 	done
 
-# hand-off views from the final database, each timing view in a session with its corner alone
+# hand-off views from the final database, each timing view in a session with its corner alone. VIEWS_FROM names the
+# build folder of a finished run to take them from instead, which is read and never rebuilt. The technology set-up
+# goes with them as the run read it, and so do the run's own correlation and margin results, which must be newer than
+# its final database.
 VIEWS := build/views
-views: final
-	@mkdir -p $(VIEWS)
+VIEWS_FROM ?=
+VIEWS_RUN := $(abspath $(or $(VIEWS_FROM),build))
+VIEWS_RESULTS := $(VIEWS_RUN)/flow/results/asap7/vbe/base
+VIEWS_TECH := dont_use.txt scan_map.txt clock_cells.tcl rc.tcl margins.tcl
+VIEWS_CHECKS := rc_correlation.log stage_margins.log
+views: $(if $(VIEWS_FROM),,final)
+	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)/setup
 	@for view in lib:slow:func lib:fast:func lib:typical:func lef:slow:func sdc:slow:func sdc:slow:shift; do \
 	  set -- $$(echo $$view | tr : ' '); kind=$$1; corner=$$2; mode=$$3; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$${kind}_$${corner}_$$mode \
+	    RESULTS_DIR=$(VIEWS_RESULTS) TECH_DIR=$(VIEWS_RUN)/tech \
 	    VIEW=$$kind VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEWS_DIR=$(CURDIR)/$(VIEWS) > /dev/null 2>&1 \
 	    || { echo "view $$view failed: $(FLOW_LOGS)/views_$${kind}_$${corner}_$$mode.log"; exit 1; }; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/vbe.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/vbe.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/vbe.spef
-	@for file in vbe.gds vbe.lef vbe_slow.lib vbe_fast.lib vbe_typical.lib vbe.v vbe.spef vbe_func.sdc vbe_shift.sdc; do \
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/vbe.gds
+	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS)/vbe.v
+	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/vbe.spef
+	@for file in vbe.gds vbe.lef vbe_pins.csv vbe_slow.lib vbe_fast.lib vbe_typical.lib vbe.v vbe.spef vbe_func.sdc \
+	  vbe_shift.sdc; do \
 	  test -s $(VIEWS)/$$file || { echo "view $$file is missing or empty"; exit 1; }; \
 	done
+	@grep -q 'LAYER M8' $(VIEWS)/vbe.lef || { echo "vbe.lef has no M8 supply pins"; exit 1; }
+	@for file in $(VIEWS_TECH); do \
+	  test -s $(VIEWS_RUN)/tech/$$file || { echo "technology file $(VIEWS_RUN)/tech/$$file is missing"; exit 1; }; \
+	  cp -p $(VIEWS_RUN)/tech/$$file $(VIEWS)/setup/; \
+	done
+	@for file in $(VIEWS_CHECKS); do \
+	  test -s $(VIEWS_RUN)/checks/$$file || { echo "$(VIEWS_RUN)/checks/$$file is missing: run its check first"; exit 1; }; \
+	  test $(VIEWS_RUN)/checks/$$file -nt $(VIEWS_RESULTS)/6_final.odb \
+	    || { echo "$(VIEWS_RUN)/checks/$$file is older than the final database"; exit 1; }; \
+	  cp -p $(VIEWS_RUN)/checks/$$file $(VIEWS)/setup/; \
+	done
+	cd $(VIEWS) && sha256sum vbe* setup/* > SHA256SUMS
 
 # The project's own sign-off scripts, each a make target that exits non-zero when its target is missed or it cannot
 # run: the four-state reset simulation, the Vt mix, RC correlation, stage margins, clock skew and insertion delay, and
