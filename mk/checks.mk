@@ -137,3 +137,33 @@ check-cases:
 	  expect_failure $$file clock-tree $(MAKE) --no-print-directory check-clock-tree \
 	    CLOCK_TREE_DB=$(CASES_BUILD)/$$(basename $$file .tcl).odb CHECK_DIR=$(CASES_BUILD)/$$(basename $$file .tcl) || exit 1; \
 	done
+
+# Liberty views against the final database's own timing, corner by corner, on the two ports of least setup slack of
+# each direction of every interface. The tolerance covers what the scalar arcs cannot hold: the slew of the port
+# driver that the constraints assume (the views are written from ideal edges) and the wire between each output's
+# driver and its pin, a few picoseconds each at SS. A driver counted into the arcs, a missing arc or a view of
+# another corner or database is larger. VIEW_TIMING_CASE names a bad case that writes its own slow view.
+VIEW_DIR ?= $(VIEWS)
+VIEW_SDC ?= constraints/func.sdc
+VIEW_TIMING_TOLERANCE ?= 10
+VIEW_TIMING_CORNERS ?= slow typical fast
+VIEW_TIMING_CASE ?=
+VIEW_LIBERTY_DIR = $(if $(VIEW_TIMING_CASE),$(CHECK_DIR),$(VIEW_DIR))
+
+.PHONY: check-view-timing
+check-view-timing:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/view_timing_*.txt $(if $(VIEW_TIMING_CASE),$(CHECK_DIR)/vbe_slow.lib)
+	@$(VERDICT) view-timing $(CHECK_DIR)/view_timing.log bash -c "\
+	  $(if $(VIEW_TIMING_CASE),$(CHECK_ORFS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/$(VIEW_TIMING_CASE) \
+	    RUN_LOG_NAME_STEM=case_view_timing FINAL_DB=$(abspath $(FINAL_DB)) FINAL_SPEF=$(abspath $(FINAL_SPEF)) \
+	    CASE_OUT=$(abspath $(CHECK_DIR))/vbe_slow.lib &&) \
+	  for corner in $(VIEW_TIMING_CORNERS); do \
+	    $(CHECK_ORFS) CORNERS=\$$corner RUN_SCRIPT=$(CURDIR)/flow/check/view_timing.tcl \
+	      RUN_LOG_NAME_STEM=check_view_timing_\$$corner FINAL_DB=$(abspath $(FINAL_DB)) \
+	      FINAL_SPEF=$(abspath $(FINAL_SPEF)) VIEW_SDC=$(abspath $(VIEW_SDC)) \
+	      VIEW_LIBERTY=$(abspath $(VIEW_LIBERTY_DIR))/vbe_\$$corner.lib \
+	      VIEW_TABLE=$(abspath $(CHECK_DIR))/view_timing_\$$corner.txt || exit 1; \
+	  done && \
+	  tclsh flow/check/view_timing.tcl $(VIEW_TIMING_TOLERANCE) \
+	    $(foreach corner,$(VIEW_TIMING_CORNERS),$(CHECK_DIR)/view_timing_$(corner).txt)"
