@@ -138,11 +138,11 @@ check-cases:
 	    CLOCK_TREE_DB=$(CASES_BUILD)/$$(basename $$file .tcl).odb CHECK_DIR=$(CASES_BUILD)/$$(basename $$file .tcl) || exit 1; \
 	done
 
-# Liberty views against the final database's own timing, corner by corner, on the two ports of least setup slack of
-# each direction of every interface. The tolerance covers what the scalar arcs cannot hold: the slew of the port
-# driver that the constraints assume (the views are written from ideal edges) and the wire between each output's
-# driver and its pin, a few picoseconds each at SS. A driver counted into the arcs, a missing arc or a view of
-# another corner or database is larger. VIEW_TIMING_CASE names a bad case that writes its own slow view.
+# Liberty views against the final database's own timing at each corner: the clock-to-output arc of every output and
+# the setup and hold arcs of the two inputs of least setup slack on each interface. The database is timed as the views
+# are written, without port drivers and derates, so the two differ only by the load tables' interpolation and the
+# model's simplified output load; 10 ps, about a third of the setup uncertainty, is as much of that as the chip can
+# absorb. VIEW_TIMING_CASE names a bad case that writes its own slow view.
 VIEW_DIR ?= $(VIEWS)
 VIEW_SDC ?= constraints/func.sdc
 VIEW_TIMING_TOLERANCE ?= 10
