@@ -711,7 +711,7 @@ macros and the wrappers' tie cells.
      - 500
      - 26
      - 251
-   * - synthesised
+   * - synthesised, macros included
      - 43,500
      - 66,888
      - 68,148
