@@ -186,3 +186,71 @@ the cache and passed on the design as it was. The cases are in bench run ``revie
      - minor
      - A bypassed store with stride 0 sends only its last element's write, so memory holds the last element.
      - case ``stride_zero_store`` (lengths 1, 4 and 256, channels answered in reverse order and with random delays)
+
+Physical design findings
+------------------------
+
+The sixth pass (run records 13 and 15) was read against the requirements after it reached sign-off, stage by stage,
+for the cause of each class of sign-off miss. Each finding gives the run that shows it closed or still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 30 36
+
+   * - id
+     - finding
+     - fix
+     - covered by
+   * - P1
+     - Every estimate before extraction was optimistic. The per-layer table was 1% to 14% low in median capacitance,
+       the global route missed up to 59% of the vias that carry a third of a net's resistance, and clock wires were
+       taken as M5 while the tree ran mostly on M2 and M3. Setup lost 20 to 50 ps from global route to extraction
+       against a margin of 15 ps.
+     - The table is refit per layer on the sixth pass's extraction, in capacitance and resistance, and the clock
+       values follow the layers the tree is routed on. Each stage's setup margin is the 99th percentile of the
+       measured shift from that stage's estimate to extraction.
+     - run record 16 (refit and margins); ``make check-rc-correlation`` and ``make check-stage-margins`` on the next
+       pass's final database
+   * - P2
+     - One driver for a block-wide data net: the worst setup paths and slews lay on high-fanout nets in the store
+       check.
+     - Data nets are bounded to 24 loads for every repair from the floorplan on, and the route ECO repairs slew and
+       load with a 20% margin. The one register that fanned out to all four tag banks, the clear walk, has a copy for
+       each bank in the RTL. The 68-load net of the worst path lies within one bank and is left to the bound.
+     - run record 16; worst paths and ``vbe:electrical`` at sign-off
+   * - P3
+     - Clock gates drove their registers with no tree below them: copies of 16 registers spread over 60 um gave 174
+       ps of clock-pin slew at TT, macro clock pins loaded leaf nets, and gates were clustered four to a leaf over
+       up to 168 um.
+     - Gate copies are bounded by the span of their registers as well as their count and sized for their load, each
+       macro has a buffer of its own, and gates are clustered twelve to a leaf within 40 um. A gate before detailed
+       routing judges clock-pin slew at TT and port-register skew with sign-off's limits.
+     - run record 16 (``make check-global-route`` on the seventh pass); ``make check-clock-tree`` and sign-off's
+       ``clocks`` group on the next routed pass
+   * - P4
+     - The route ECO rerouted the whole block: 680 to 738 changed nets took the detailed router through every
+       region again, for over an hour.
+     - The ECO's route is a session of its own on the repaired database. The installed router runs its first
+       passes over every region whatever the change (run record 16).
+     - run record 16; open
+   * - P5
+     - Hold in scan shift was repaired under the functional constraints only.
+     - A second ECO session repairs hold under the shift constraints, with ``scan_en`` left free so that the clock
+       passes the divider's gate in OpenSTA, and the route session reports functional timing after both repairs.
+     - run record 16 (73 endpoints repaired on the sixth pass's database); ``vbe:slack`` in the shift mode on the
+       next routed pass
+   * - P6
+     - A full run did not fit a working session (about 7.5 hours from an empty build folder).
+     - Stage times are recorded at a pinned thread count, the stock metrics reports are skipped, and the clock
+       tree's hold repair shrinks with the skew.
+     - run record 16 (stage times of the seventh pass); open until a run from an empty folder
+   * - P7
+     - The outline followed each netlist and missed the die-area goal by 247 um2.
+     - The core is fixed at 158.598 by 237.870 um, the RTL-freeze figures, a die of 39,457 um2.
+     - seventh pass floorplan (Specification, Floorplan); sign-off's ``goals``
+   * - P8
+     - The placed count of about 87,000 instances was read as a miss of the planned cell count, and the locked
+       ``cells`` ceiling as a restatement of it.
+     - The Specification's cell budget states the measured count by unit. The locked figure is a ceiling at twice
+       the planned estimate, and the two pending rows that misread it are removed.
+     - Specification, Cell budget; README

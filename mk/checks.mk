@@ -95,6 +95,7 @@ RC_CASES = $(wildcard tests/cases/rc_correlation_*.spef)
 MARGIN_CASES = $(wildcard tests/cases/stage_margins_*.txt)
 CLOCK_TREE_CASES = $(wildcard tests/cases/clock_tree_*.tcl)
 GATE_CASES = $(wildcard tests/cases/global_route_typical_*.txt)
+VIEW_TIMING_CASES = $(wildcard tests/cases/view_timing_*.tcl)
 
 # case FILE, check NAME, then the command that runs the check on the bad input
 define expect_failure
@@ -122,7 +123,7 @@ endef
 
 check-cases:
 	@mkdir -p $(CASES_BUILD)
-	@for cases in "$(RESET_CASES)" "$(VT_MIX_CASES)" "$(RC_CASES)" "$(MARGIN_CASES)" "$(CLOCK_TREE_CASES)" "$(GATE_CASES)"; do \
+	@for cases in "$(RESET_CASES)" "$(VT_MIX_CASES)" "$(RC_CASES)" "$(MARGIN_CASES)" "$(CLOCK_TREE_CASES)" "$(GATE_CASES)" "$(VIEW_TIMING_CASES)"; do \
 	  test -n "$$cases" || { echo "a check has no bad case in tests/cases"; exit 1; }; \
 	done
 	@$(expect_failure); \
@@ -141,6 +142,11 @@ check-cases:
 	  expect_failure $$file rc-correlation $(MAKE) --no-print-directory check-rc-correlation \
 	    GLOBAL_ROUTE_SPEF=tests/cases/global_route_estimate.spef FINAL_SPEF=$$file NET_WIRES=tests/cases/routed_net_wires.tsv \
 	    CHECK_DIR=$(CASES_BUILD)/$$(basename $$file .spef) || exit 1; \
+	done
+	@$(expect_failure); \
+	for file in $(VIEW_TIMING_CASES); do \
+	  expect_failure $$file view-timing $(MAKE) --no-print-directory check-view-timing VIEW_TIMING_CASE=$$file \
+	    VIEW_TIMING_CORNERS=slow CHECK_DIR=$(CASES_BUILD)/$$(basename $$file .tcl) || exit 1; \
 	done
 	@$(expect_failure); \
 	for file in $(GATE_CASES); do \

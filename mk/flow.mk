@@ -249,19 +249,22 @@ views: $(if $(VIEWS_FROM),,final)
 OWN_CHECKS = $(OWN_CHECK_TARGETS) check-scan-shift flow-check
 
 # Every step runs whatever failed before it, so that one run gives the whole list of what is open. The views and the
-# project's own checks read only the flow's results, so they run beside the sign-off run.
+# project's own checks read only the flow's results, so they run beside the sign-off run: the checks first, since the
+# views carry their RC-correlation and stage-margin logs, then the views and the check of their timing.
 signoff:
 	@mkdir -p build/signoff
 	@rm -f build/signoff/verdicts.txt
 	@record() { echo "$$1 $$2" >> build/signoff/verdicts.txt; }; \
 	if $(MAKE) --no-print-directory final > build/signoff/flow.log 2>&1; then record PASS flow; \
 	  else record FAIL "flow (build/signoff/flow.log)"; fi; \
-	( if $(MAKE) --no-print-directory views > build/signoff/views.log 2>&1; then record PASS views; \
-	  else record FAIL "views (build/signoff/views.log)"; fi ) & \
 	( for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then record PASS $$check; \
 	    else record FAIL "$$check (build/signoff/$$check.log)"; fi; \
-	  done ) & \
+	  done; \
+	  if $(MAKE) --no-print-directory views > build/signoff/views.log 2>&1; then record PASS views; \
+	    else record FAIL "views (build/signoff/views.log)"; fi; \
+	  if $(MAKE) --no-print-directory check-view-timing > build/signoff/check-view-timing.log 2>&1; then \
+	    record PASS check-view-timing; else record FAIL "check-view-timing (build/signoff/check-view-timing.log)"; fi ) & \
 	start=$$(date +%s); \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(NUM_CORES) > build/signoff/full.log 2>&1; \
 	echo "signoff $$(( $$(date +%s) - start )) s at $(NUM_CORES) threads" >> $(FLOW_BUILD)/stage_times.txt; \
