@@ -138,8 +138,10 @@ global_connect
 
 # divider gate on the level of the tree that balances reg_clk with clk
 # The tree builder hangs the divider's gate on a leaf and builds the register domain's tree below it, so its
-# registers came about 170 ps after the core's. The gate's clock pin moves up the clk tree to the net whose arrival,
-# plus the delay from the gate to its registers, meets the mean arrival of the clk registers; nearer nets win ties.
+# registers came about 170 ps after the core's. The gate's clock pin moves up the clk tree. The six nets whose arrival,
+# plus the delay from the gate to its registers, comes nearest the mean arrival of the clk registers are each tried
+# with the parasitics estimated again, and the one that brings the two means closest wins: a guess of the wire to the
+# gate left reg_clk 105 ps late with the set-up's clock values.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 proc mean_arrival {pins} {
@@ -160,26 +162,34 @@ set divider [$block findInst u_clock_divider/u_clock_gate/u_cell]
 set divider_clock [$divider findITerm CLK]
 set divider_arrival [get_property [get_pins u_clock_divider/u_clock_gate/u_cell/CLK] arrival_max_rise]
 set target [expr {$core_arrival - ($register_arrival - $divider_arrival)}]
-lassign [$divider getLocation] divider_x divider_y
-set best ""
-set best_cost inf
+set candidates {}
 foreach entry [clock_nets [[$block findBTerm clk] getNet]] {
   set net [lindex $entry 0]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
   set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
   set arrival [get_property $driver_pin arrival_max_rise]
-  lassign [[$driver getInst] getLocation] x y
-  set distance [expr {(abs($x - $divider_x) + abs($y - $divider_y)) / double($dbu)}]
-  set cost [expr {abs($arrival - $target) + 0.3 * $distance}]
-  if {$cost < $best_cost} {
-    set best $net
-    set best_cost $cost
-  }
+  if {![string is double -strict $arrival]} continue
+  lappend candidates [list $net [expr {abs($arrival - $target)}]]
 }
-if {$best eq ""} { utl::error FLW 950 "no clk tree net for the divider gate" }
+if {![llength $candidates]} { utl::error FLW 950 "no clk tree net for the divider gate" }
 set old_net [$divider_clock getNet]
 set old_name [$old_net getName]
+set best ""
+set best_offset inf
+foreach candidate [lrange [lsort -real -index 1 $candidates] 0 5] {
+  set net [lindex $candidate 0]
+  $divider_clock disconnect
+  $divider_clock connect $net
+  estimate_parasitics -placement
+  set offset [expr {[mean_arrival [all_registers -clock reg_clk -edge_triggered -clock_pins]] - \
+    [mean_arrival [all_registers -clock clk -edge_triggered -clock_pins]]}]
+  utl::info FLW 952 [format "divider gate on %s: reg_clk registers %+.1f ps from the clk registers" [$net getName] $offset]
+  if {abs($offset) < $best_offset} {
+    set best $net
+    set best_offset [expr {abs($offset)}]
+  }
+}
 $divider_clock disconnect
 $divider_clock connect $best
 
