@@ -234,7 +234,7 @@ dict for {layer values} $rules_rc {
     [expr {$capacitance * [dict get $fit $layer capacitance]}]]
 }
 set wire_rc {}
-foreach kind {signal clock} {
+foreach kind {signal} {
   if {![dict exists $fit $kind]} { fail "rc_fit.txt has no $kind row" }
   set resistance 0.0
   set capacitance 0.0
@@ -286,6 +286,11 @@ proc write_rc {path rc vias wire_rc} {
     lassign $values resistance capacitance
     puts $file [format "set_wire_rc -%s -resistance %.5e -capacitance %.5e" $kind $resistance $capacitance]
   }
+  # Clock wires take the fitted M5 values, the trunk layer's. The clock row of rc_fit.txt, fitted per um on the
+  # median clock net, which is a short leaf whose resistance is mostly vias, made the sixth pass's tree 165 ps later
+  # at TT than with M5 and doubled its spread of register arrivals to 112 ps, against 43 to 51 ps after extraction;
+  # with M5 it gave 50 ps.
+  if {[dict size $wire_rc]} { puts $file "set_wire_rc -clock -layer M5" }
   close $file
 }
 write_rc $out/rc.tcl $rc $vias $wire_rc
