@@ -30,3 +30,5 @@ pass6-route,7adcd03,8,detailed route; extracted slack in the route ECO before re
 pass6-signoff,7eb8ef7,8,route ECO with its whole-block reroute; final stage; sign-off run (hold is shift mode at FF),68148,86967,52.00,-53.9,-871.8,-16.4,0,0,15_sixth_pass_signoff.rst
 useful-skew-scratch,dcd785a,8,useful skew on the sixth pass's routed database before sizing and hold repair,68148,,,-13.9,-39.0,-29.5,,,15_sixth_pass_signoff.rst
 eco-useful-skew,dcd785a,8,route ECO with useful skew (95 buffers; port registers included) on the sixth pass's route; whole-block reroute; no sign-off run,68148,86967,,-16.4,-54.8,-2.2,,0,15_sixth_pass_signoff.rst
+eco-sessions-scratch,2fa0c44,8,route ECO sessions on the sixth pass's routed database (slew after setup; shift hold with scan_en free); route not finished,68148,,,-15.8,-15.8,5.0,,,16_seventh_pass_closure.rst
+pass7-first,72b4f92,8,clock tree with the per-um clock wire fit (stopped in global routing),68528,,53.4,-56.3,-11241.2,-142.4,,,16_seventh_pass_closure.rst
