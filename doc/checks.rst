@@ -6,7 +6,9 @@ targets of the requirements lie outside what it measures: a four-state simulatio
 unknown after reset, the Vt mix, the correlation of the per-layer RC table with extraction, the stage margins, and the
 utilisation after the clock tree with the tree's skew and insertion delay. The project checks these with its own
 scripts, run by the make targets of ``mk/checks.mk`` (listed in ``OWN_CHECK_TARGETS``), which ``make signoff`` runs
-after the flow.
+after the flow. Two more guard the flow itself: the gate before detailed routing (``check-global-route``), which
+``make route`` runs first, and the check of the hand-off views' timing (``check-view-timing``), which ``make signoff``
+runs after the views.
 
 Each target prints exactly one line, ``PASS name: figure`` or ``FAIL name: reason and figure``, and exits non-zero on
 a failure. ``flow/check/verdict.sh`` runs each check and fails it when it prints no verdict, more than one, or exits
@@ -47,6 +49,19 @@ time-out is a failure and never a pass. The log of each check is in ``build/chec
        SS and FF
      - utilisation of 53% within one point
      - ``5_1_grt.odb`` and ``5_1_grt.sdc``
+   * - ``check-global-route``
+     - ``global-route``
+     - setup at SS, hold at SS, TT and FF, slew and capacitance violations, clock-pin slew at TT, and each clock's
+       port-register arrivals against their mean at every corner, on the global route
+     - setup at least ``setup_margin(grt)``, hold at least 0, no violation, 60 ps, the larger of 5% of the period and
+       30 ps
+     - ``5_1_grt.odb``, ``5_1_grt.sdc``, ``5_global_route_slow.spef``, ``build/tech/margins.tcl``
+   * - ``check-view-timing``
+     - ``view-timing``
+     - each Liberty view's clock-to-output arcs of every output and setup and hold arcs of the two least-slack inputs
+       of each interface, against the final database timed at that corner as the views are written
+     - 10 ps
+     - ``build/views/vbe_*.lib``, ``6_final.odb``, ``6_final.spef``, ``constraints/func.sdc``
    * - ``check-cases``
      -
      - every bad case in ``tests/cases``
@@ -195,6 +210,19 @@ reason. Cases for the database checks are scripts that spoil a copy of the flow'
    * - ``clock_tree_sparse_core.tcl``
      - every combinational cell of the units removed
      - ``utilisation off its target``
+   * - ``global_route_typical_clock_slew.txt``
+     - figures at TT with one clock pin at 74 ps
+     - ``clock-pin slew at TT 74.0 ps``
+   * - ``global_route_typical_port_skew.txt``
+     - figures at TT with a port register 52.6 ps from the mean
+     - ``port-register skew of clk at typical 52.6 ps``
+   * - ``global_route_typical_cut_short.txt``
+     - figures without their ``# end`` line
+     - ``ends early``
+   * - ``view_timing_port_driver.tcl``
+     - the slow view written with the constraints' port drivers kept
+     - ``setup or hold arcs over``
 
-The SPEF cases are compared with ``global_route_estimate.spef`` and ``routed_net_wires.tsv``, and the slack cases with
-``global_route_slack.txt``, all hand-written excerpts in ``tests/cases``.
+The SPEF cases are compared with ``global_route_estimate.spef`` and ``routed_net_wires.tsv``, the slack cases with
+``global_route_slack.txt``, and the global-route cases with ``global_route_good_slow.txt`` and
+``global_route_good_fast.txt``, all hand-written in ``tests/cases``.
