@@ -334,6 +334,14 @@ clock gates as it does macros, by default four to a leaf over up to 168 um, whic
 ps at TT in the sixth pass. ``CTS_ARGS`` clusters them twelve to a leaf within 40 um
 (``-macro_clustering_size``, ``-macro_clustering_max_diameter``).
 
+**Leaf balancing.** The tree builder balances its branches coarsely: in the seventh pass the branches around the
+macros reached their registers about 40 ps after the rest, and leaf means at SS spread over 99 ps. After the macro
+buffers and the divider's gate, ``clock_tree_repair.tcl`` measures every leaf net of the ``clk`` tree, a net that drives
+registers, clock gates or macros, by the mean arrival at SS of the registers below it, through the gates. It takes the
+90th percentile of those means as the target, once, and gives each leaf more than ``CLOCK_BALANCE_STEP`` (15 ps) before
+it a ``BUFx12`` between the leaf net and its loads, at their centre, in up to three rounds. The registers of
+``reg_clk``, behind the divider's gate, are left as the divider's placement set them.
+
 Before repair, ``scan_restitch.tcl`` reorders the scan chains so that neighbours in a chain share a clock net, which
 removes most of the scan inputs' hold misses (Scan, section Order after the tree).
 
@@ -369,25 +377,46 @@ Detailed routing repairs antennas again.
 
 Hold is not repaired on global-route parasitics, where each move took about 20 seconds, nor mainly after routing. In
 the fourth pass the ECO's 2,180 hold buffers cost an incremental global route of about 25 minutes and a detailed route
-that started over on the whole block (run record 11). ``make eco`` extracts the router's copy (``5_2_route_drt.odb``)
-in a session of its own, since the detailed router found most existing wires broken after extraction in the same
-session. ``route_eco.tcl`` then reads the SPEF for each corner and locks every placed cell. It first delays the clock
-of each register that captures a path below ``ECO_SETUP_MARGIN`` (10 ps), where the paths the register launches keep
-that margin and it is on no port path (``useful_skew.tcl``). A ``BUFx4`` goes between the register and its leaf net,
-one stage a round for up to three rounds. In the sixth pass every setup miss after the ECO was a capture clocked 54 to
-93 ps before its launch (run record 15). The ECO then repairs setup to ``ECO_SETUP_MARGIN`` by sizing and pin swaps
-alone, since buffer moves need global routes, which a loaded
-routed database lacks (RSZ-0074). It then inserts hold buffers to ``ECO_HOLD_MARGIN`` (5 ps), letting them take setup
-slack no lower than ``ECO_SETUP_MARGIN``. Only new and resized cells are legalised, unless there is no room beside the
-locked cells, when every cell is free. The wires of each net on a new, resized or moved cell are removed, the
-incremental global route gives those nets guides, and the detailed router routes them and repairs antennas. If the
-router stops on a pin without an access point (DRT-1231), the nets its message names lose their wires too and it runs
-again, up to five times. With nothing changed the route is skipped. The detailed router's first iteration goes
-through the whole block however few nets changed, so the ECO's route takes over an hour (1 hour 14 minutes for the
-sixth pass's 680 nets) and moves the slack of untouched paths by some tens of picoseconds (run record 15). The log's
-``ECO before``, ``ECO skew``, ``ECO setup`` and ``ECO after`` lines give the slack at each corner, and the result is ``5_2_route.odb``, which the final stage reads.
-Both corners are loaded, so the fast corner's hold into ``reg_clk`` is judged with the slow latency up to the divider,
-as after the tree.
+that started over on the whole block (run record 11).
+
+**Route ECO.** ``make eco`` works on the router's copy (``5_2_route_drt.odb``) in four sessions. The first extracts
+it, since the detailed router found most existing wires broken after extraction in the same session.
+
+The second, ``route_eco.tcl``, repairs the functional mode. It reads the SPEF for each corner, writes the cells as
+routed to ``5_2_route_cells.tsv`` and locks every placed cell. It first delays the clock of each register that
+captures a path below ``ECO_SETUP_MARGIN`` (10 ps), where the paths the register launches keep that margin and it is
+on no port path (``useful_skew.tcl``). A ``BUFx4`` goes between the register and its leaf net, one stage a round for
+up to three rounds. In the sixth pass every setup miss after the ECO was a capture clocked 54 to 93 ps before its
+launch (run record 15). It then repairs slew and load with a margin of ``ECO_SLEW_MARGIN`` (20%), setup to
+``ECO_SETUP_MARGIN`` by sizing and pin swaps alone, since buffer moves need global routes, which a loaded routed
+database lacks (RSZ-0074), and hold to ``ECO_HOLD_MARGIN`` (5 ps), letting hold buffers take setup slack no lower than
+``ECO_SETUP_MARGIN``. Design rules come before setup, whose sizing then covers the new buffers: in the other order, 87
+slew buffers on the sixth pass's database took setup from +10.1 to -15.8 ps. Only new and resized cells are legalised,
+unless there is no room beside the locked cells, when every cell is free. It writes ``5_2_route_eco_func.odb``.
+
+The third, ``route_eco_shift.tcl``, repairs hold under the shift constraints, which a session of its own holds, on the
+same parasitics. ``scan_en`` is set free again after the constraints are read: held at 1 it holds the test enable of
+the divider's gate, and OpenSTA then passes no clock edge through the gate and leaves the register block untimed,
+while sign-off times it. Hold checks do not depend on the period, so the free ``scan_en`` covers shift and capture
+alike. On the sixth pass's database the session found 73 endpoints short by up to 21.4 ps and fixed them with 71
+buffers. It writes ``5_2_route_eco_shift.odb``.
+
+The fourth, ``route_eco_route.tcl``, reports functional timing after both repairs (``ECO repaired``), then removes the
+wires of each net on a new, resized or moved cell. It connects each pin of those cells again inside an incremental
+global route, which follows only changes made in its own session, so that the route gives those nets guides, and the
+detailed router routes them and repairs antennas. If the router stops on a pin without an access point (DRT-1231),
+the nets its message names lose their wires too and it runs again, up to five times. With nothing changed the route
+is skipped. The detailed router's first passes go through every region of the block however few nets changed: the
+sixth pass's 680 nets took 1 hour 14 minutes, 29.5 minutes of it in the first iteration, and moved the slack of
+untouched paths by some tens of picoseconds (run records 15 and 16). The log's ``ECO before``, ``ECO skew``, ``ECO
+design``, ``ECO setup``, ``ECO hold``, ``ECO shift`` and ``ECO after`` lines give the slack at each corner, and the
+result is ``5_2_route.odb``, which the final stage reads. Both corners are loaded in each session, so the fast
+corner's hold into ``reg_clk`` is judged with the slow latency up to the divider, as after the tree.
+
+**Gate before detailed routing.** ``make route`` first runs ``make check-global-route`` on the global route's
+database and parasitics, one corner to a session: setup at SS against ``setup_margin(grt)``, hold at every corner,
+no slew or capacitance violation, clock-pin slew at TT within sign-off's 60 ps, and each clock's port registers within
+5% of its period or 30 ps of their mean arrival, sign-off's limit on ASAP7. Detailed routing starts only if it passes.
 
 Final stage
 -----------

@@ -83,6 +83,7 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_tree_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_GATE_MAX_FLOPS = 16
 export CLOCK_GATE_MAX_SPAN = 20
+export CLOCK_BALANCE_STEP = 15
 export CTS_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export HOLD_SLACK_MARGIN = 15
 # Setup repair works on the worst tenth of the violating endpoints: the worst paths lie in the store check's lookup

@@ -9,8 +9,8 @@ foreach name {GATE_DB GATE_SDC GATE_SPEF GATE_FIGURES} {
 foreach name {GATE_DB GATE_SDC GATE_SPEF} {
   if {![file isfile $::env($name)]} { fail "no file for $name at '$::env($name)'" }
 }
-set corner $::env(CORNERS)
-if {[llength $corner] != 1} { fail "figures are taken one corner at a time, not in '$corner'" }
+set gate_corner $::env(CORNERS)
+if {[llength $gate_corner] != 1} { fail "figures are taken one corner at a time, not in '$gate_corner'" }
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -21,7 +21,7 @@ read_spef $::env(GATE_SPEF)
 source $::env(FLOW_SCRIPTS)/useful_skew.tcl
 
 set output [open $::env(GATE_FIGURES) w]
-puts $output "# global route figures, corner $corner"
+puts $output "# global route figures, corner $gate_corner"
 
 # slack and design rules
 puts $output [format "setup_wns_ps %.1f" [sta::worst_slack -max]]

@@ -212,6 +212,99 @@ utl::info FLW 951 [format "divider gate moved from %s to %s: clk registers %.1f 
   $old_name [$best getName] $core_arrival $register_arrival \
   [mean_arrival [all_registers -clock reg_clk -edge_triggered -clock_pins]]]
 
+# leaf balancing
+# The tree builder balances its branches coarsely: in the seventh pass the branches around the macros reached their
+# registers about 40 ps after the rest, and the free registers spread over 78 ps at TT against 51 ps for the gated
+# ones. Each leaf net, a net of the tree that drives registers, clock gates or macros, is measured by the mean arrival
+# of the registers below it at SS. A leaf whose mean lies more than CLOCK_BALANCE_STEP ps before the 90th percentile
+# of all leaves, taken once before the first round, gets a clock buffer between it and its loads, at their centre, in up
+# to three rounds.
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set master [[$load getInst] getMaster]
+    if {[[$load getInst] getName] eq "u_clock_divider/u_clock_gate/u_cell"} continue
+    if {[$master getName] in $::clock_gates} {
+      set gated [[[$load getInst] findITerm GCLK] getNet]
+      if {$gated eq "NULL"} continue
+      foreach register [$gated getITerms] {
+        if {[$register isInputSignal]} { lappend sinks $register }
+      }
+    } elseif {![string match {BUF*} [$master getName]] && ![string match {*INV*} [$master getName]]} {
+      lappend sinks $load
+    }
+  }
+  return $sinks
+}
+proc sink_mean {sinks} {
+  set sum 0.0
+  set count 0
+  foreach sink $sinks {
+    set pin [get_pins -quiet [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+    if {$pin eq ""} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+set ::clock_gates $clock_gates
+set balance_buffer [$db findMaster [lindex $clock_buffers 2]]
+set step $::env(CLOCK_BALANCE_STEP)
+set added 0
+for {set round 1} {$round <= 3} {incr round} {
+  set leaves {}
+  set roots [list [[$block findBTerm clk] getNet]]
+  foreach entry [clock_nets [lindex $roots 0]] {
+    lassign $entry net leaf
+    if {!$leaf || [$net getFirstOutput] eq "NULL"} continue
+    set sinks [leaf_sinks $net]
+    if {![llength $sinks]} continue
+    set mean [sink_mean $sinks]
+    if {$mean eq ""} continue
+    lappend leaves [list $net $mean]
+  }
+  if {![llength $leaves]} { utl::error FLW 953 "no leaf of the clock tree to balance" }
+  set means [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]
+  if {$round == 1} { set target [lindex $means [expr {int(0.9 * ([llength $means] - 1))}]] }
+  set inserted 0
+  foreach leaf $leaves {
+    lassign $leaf net mean
+    if {$target - $mean <= $step} continue
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      lappend loads $load
+      lassign [$load getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set name "clkbuf_balance_$added"
+    set buffer [odb::dbInst_create $block $balance_buffer $name]
+    set balanced [odb::dbNet_create $block "clknet_balance_$added"]
+    $balanced setSigType CLOCK
+    foreach load $loads {
+      $load disconnect
+      $load connect $balanced
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $balanced
+    $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    $buffer setPlacementStatus PLACED
+    incr added
+    incr inserted
+  }
+  global_connect
+  estimate_parasitics -placement
+  utl::info FLW 954 [format "leaf balancing round %d: %d leaves, means %.1f to %.1f ps, target %.1f ps, %d buffers added" \
+    $round [llength $leaves] [lindex $means 0] [lindex $means end] $target $inserted]
+  if {!$inserted} break
+}
+
 # scan chains by clock net
 source $::env(FLOW_SCRIPTS)/scan_restitch.tcl
 
