@@ -213,4 +213,54 @@ the two clocks' mean arrivals closest (commit 51a0339).
 Seventh pass
 ------------
 
-The seventh pass runs from synthesis at commit 3d68e69, at 14 threads.
+The seventh pass ran from synthesis to global route at commit 3d68e69, at 14 threads, in 65 minutes against 104 for
+the same stages of the sixth pass:
+
+.. list-table:: Stage times
+   :header-rows: 1
+
+   * - stage
+     - sixth pass, 14 threads
+     - seventh pass, 14 threads
+   * - synthesis
+     - 5 min
+     - 4 min 7 s
+   * - floorplan
+     - 4 min
+     - 1 min 29 s
+   * - placement
+     - 25 min
+     - 12 min 1 s
+   * - clock tree
+     - 41 min
+     - 20 min 27 s
+   * - global route
+     - 29 min
+     - 27 min 20 s
+
+Synthesis gave 68,528 cells, 380 more than the sixth pass with the store check's clear-walk copies. The floorplan
+reported ``A`` at 20,145 um2, 53.4% of the fixed core. The divider's gate, tried on six nets, brought ``reg_clk`` to
+22.4 ps after ``clk`` (105 ps in the first attempt). The tree step repaired setup to -25.5 ps at SS and hold to
+-56.5 ps at FF with 1,715 hold buffers (1,947 in the sixth pass), leaving the scan path into
+``u_regs/write_address[0]``, which crosses from ``clk`` to ``reg_clk``, short. Global routing had no overflow (30.65%
+usage) and its repair left setup at -51.0 ps at SS (TNS -1,016 ps) and hold at -34.0 ps at FF (TNS -3,186 ps) in the
+flow's two-corner session. The gate before detailed routing, one corner to a session, failed:
+
+.. code-block:: text
+
+   missed setup at SS -41.5 ps, at least the global-route margin 40 ps
+   missed hold at slow -2.1 ps, at typical -18.6 ps, at fast -34.5 ps
+   met    slew and capacitance violations at slow, typical and fast: 0
+   missed port-register skew of clk at slow 62.2 ps, typical 55.2 ps, fast 49.9 ps over 3920 registers, at most 47 ps
+          (u_classifier/header_waiting_valid)
+   met    port-register skew of reg_clk 3.7 / 4.3 / 4.5 ps, at most 94 ps
+   met    clock-pin slew at TT 36.5 ps, at most 60 ps (u_store_check/g_bank[0].merge_row[71])
+   FAIL global-route: 7 missed
+
+Clock-pin slew at TT came down from 174 ps to 36.5 ps and no pin is over the limit, and slew and load are clean at
+every corner. Port-register skew barely moved, and every one of the worst setup endpoints is a clock gate's enable
+(``u_addr_gen/_6811__copy10/ENA`` at -51 ps, then 24 copies of ``u_mem_issue/_6854_``). The worst path runs from a
+register on the registers' tree, clocked at 417 ps at SS through eight buffers, to a gate on the gates' tree clocked at
+230 ps through six: the tree builder balances the two trees only in their mean, and their branches differ by up to
+190 ps. The split by span doubled the gate copies and with them the enable nets' load, which makes those paths the
+first to show the difference.

@@ -32,3 +32,4 @@ useful-skew-scratch,dcd785a,8,useful skew on the sixth pass's routed database be
 eco-useful-skew,dcd785a,8,route ECO with useful skew (95 buffers; port registers included) on the sixth pass's route; whole-block reroute; no sign-off run,68148,86967,,-16.4,-54.8,-2.2,,0,15_sixth_pass_signoff.rst
 eco-sessions-scratch,2fa0c44,8,route ECO sessions on the sixth pass's routed database (slew after setup; shift hold with scan_en free); route not finished,68148,,,-15.8,-15.8,5.0,,,16_seventh_pass_closure.rst
 pass7-first,72b4f92,8,clock tree with the per-um clock wire fit (stopped in global routing),68528,,53.4,-56.3,-11241.2,-142.4,,,16_seventh_pass_closure.rst
+pass7-grt,3d68e69,8,global route; gate before detailed routing failed (setup -41.5 ps against a 40 ps margin; port skew 62.2 ps; clock-pin slew at TT 36.5 ps),68528,,53.4,-51.0,-1015.6,-34.0,0,,16_seventh_pass_closure.rst
