@@ -122,11 +122,10 @@ Synthesis maps logic to LVT alone and timing repair may swap a cell to SLVT. Kee
 ties in LVT keeps the clock tree and hold alike at every corner and leaves the SLVT share to the repaired logic, whose
 limit is 32% of cells.
 
-**RC table.** Resistance per micron is the extraction rules' own value for each layer (``RESOVER``), which is what
-sign-off extracts with, so on M2 to M4 it lies below the platform's fitted estimate. Capacitance per micron comes from
-the rules' table of a wire between the layers below and above. Between the isolated wire (``C_iso``, no neighbour)
-and a wire with neighbours at minimum spacing on both sides (``C_dense``), each neighbour track is taken in use with a
-share ``u`` of the layer::
+**RC table.** Each layer's values start from the kit's extraction rules, which sign-off extracts with: resistance per
+micron is the rules' own (``RESOVER``), and capacitance per micron is that of a wire between the layers below and
+above, with each neighbour track in use by a share ``u`` of the layer, between the isolated wire (``C_iso``) and one
+with both neighbours at minimum spacing (``C_dense``)::
 
     C = C_iso + u x (C_dense - C_iso)
 
@@ -152,19 +151,58 @@ share ``u`` of the layer::
      - 0.3
      - 0.3
 
-The shares start from the track use at which the rules reproduce the platform's own correlation of its estimate with
-extraction on M2 to M7 within 6%. The RC correlation of each full run refits them against this block. Via resistances
-come from the platform, since neither the rules nor the technology LEF give them. Signal wires are estimated with the
-mean of M2 to M5, and clock wires as M5 (``set_wire_rc -clock -layer M5``). The platform's clock estimate of 51 ohm/um
-would charge the tree's wires nearly three times M5's 19 ohm/um and inflate its buffers. M8 and M9 get their rules'
-resistance too, which the power-grid analysis needs.
+These values are then multiplied by a capacitance and a resistance factor for each layer, read from
+``flow/tech/rc_fit.txt``. ``flow/tech/fit_rc.py`` wrote that table from the sixth pass: each factor puts the median
+global-route estimate of the signal nets over 20 um whose main layer it is on their extraction. The factors run from
+0.96 (M2) to 1.24 (M7) in capacitance and from 0.94 (M6, M7) to 1.20 (M3) in resistance. The resistance factors
+above 1 carry the vias that the global route does not see: they are 23% to 41% of a net's extracted resistance, and the
+global route finds 41% (M2) to 90% (M6) of them. Via resistances are the platform's (17.2 ohm for V1 to V3), the
+values the extractor itself uses. Signal wires before global routing take the mix of layers that the sixth pass's
+signal nets are routed on, with a factor that folds their vias in, 34.6 ohm/um and 0.186 fF/um. Clock wires take the
+fitted M5 values, the trunk layer's. Fitted per um on the median clock net, a short leaf whose resistance is mostly
+vias, they came to 57 ohm/um, and the first seventh-pass attempt then built and repaired a tree 165 ps slower at TT
+and twice as skewed as its extraction (run record 16). M8 and M9 keep their rules' resistance, which the power-grid
+analysis needs.
 
-**Stage margins.** ``setup_margin(place)`` (50 ps) is the slack that timing repair keeps while the clocks are ideal in
-the floorplan step, since placement repairs only slew, capacitance and fanout. It covers the skew of a built tree and
-the hold buffers that follow it, about 5% of the period. ``setup_margin(cts)`` (30 ps) covers the move from placement
-estimates to global-route estimates. ``setup_margin(grt)`` (15 ps) covers the move from global-route estimates to
-extraction. On this kit setup slack has been better after extraction than at global route, so the last margin guards
-single endpoints whose estimate is low.
+A next block takes the table as it is: the shares, the factors and the clock layer belong to this kit's rules and
+routing layers. A block whose routing differs much, in its layers or its density, refits the factors with
+``fit_rc.py`` on its own first routed pass. Even with the medians on extraction, only 29% to 46% of the nets of each
+layer fall within 12% in both capacitance and resistance, since coupling is half of a net's capacitance and varies net
+to net; the ``rc_correlation`` target of 90% is not met by a table of this kind (run records 14 and 16).
+
+**Stage margins.** Each stage's setup margin is the slack that its timing repair keeps so that the endpoint still
+meets setup after extraction. ``flow/tech/stage_shift.tcl`` timed every endpoint of the sixth pass's final database at
+SS four ways with this table: the placement estimate with ideal clocks, the same with propagated clocks, a global route
+with its estimate, and the extraction. ``flow/tech/fit_margins.py`` takes the 99th percentile of each stage's shift
+to extraction over all 27,337 endpoints as its margin, in ``flow/tech/margins.txt``, from which ``margins.tcl`` is
+written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - median shift (ps)
+     - 99th percentile
+     - margin (ps)
+     - used by
+   * - placement
+     - 7.3
+     - 115.8
+     - 116
+     - the floorplan step's setup repair
+   * - clock tree
+     - -0.2
+     - 46.5
+     - 47
+     - the tree step's setup repair
+   * - global route
+     - -2.8
+     - 40.0
+     - 40
+     - the global-route step's setup repair and the gate before detailed routing
+
+The placement figure includes a built tree's skew, since placement times ideal clocks. A next block keeps the method
+and measures its own margins on its first routed pass; the figures above are this block's.
 
 Synthesis
 ---------
