@@ -264,3 +264,78 @@ register on the registers' tree, clocked at 417 ps at SS through eight buffers, 
 230 ps through six: the tree builder balances the two trees only in their mean, and their branches differ by up to
 190 ps. The split by span doubled the gate copies and with them the enable nets' load, which makes those paths the
 first to show the difference.
+
+Leaf balancing
+--------------
+
+Commit e9c0125 balances the leaves after the tree is built (Flow, Clock tree). The tree step and global route were run
+again on the seventh pass's placement at 11 threads, in 30 and 28 minutes. The first round found the 319 leaf means
+from 330.7 to 429.5 ps at SS and set the target at 393.8 ps, the 90th percentile. Two rounds added 271 ``BUFx12`` and
+left the leaves between 378.8 and 429.5 ps. A scratch run of an earlier version, which took the 90th percentile again
+in each round, added 487 buffers and moved its target up to 413.9 ps.
+
+.. list-table:: Global route, one corner to a session (``make check-global-route``)
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - no balancing
+     - balancing, fixed target
+     - balancing, rising target (scratch)
+   * - setup at SS
+     - 40 ps (margin)
+     - -41.5 ps
+     - -47.1 ps
+     - -12.5 ps
+   * - endpoints below 0 ps at SS, flow's session
+     - 0
+     - many (TNS -1,016 ps)
+     - 21 (TNS -316 ps)
+     - TNS -201 ps
+   * - hold at SS / TT / FF
+     - 0
+     - -2.1 / -18.6 / -34.5 ps
+     - -10.4 / -21.2 / -32.8 ps
+     - -5.4 / -13.1 / -27.1 ps
+   * - port-register skew of ``clk``, SS / TT / FF
+     - 47 ps
+     - 62.2 / 55.2 / 49.9 ps
+     - 47.1 / 43.2 / 41.1 ps
+     - 53.6 / 48.3 / 45.8 ps
+   * - clock-pin slew at TT
+     - 60 ps
+     - 36.5 ps
+     - 39.4 ps
+     - 38.6 ps
+   * - slew and capacitance
+     - no violation
+     - none
+     - none
+     - none
+   * - hold buffers, tree step
+     -
+     - 1,715
+     - 571
+     - 1,726
+
+With the fixed target, port-register skew fell to 47.1 ps at SS, 0.1 ps over sign-off's limit, and is met at TT and
+FF, and the endpoints below zero fell from about a thousand to 21. Ten of those, down to -49.7 ps, are the enables of
+copies of one gate in the memory issue unit, ``u_mem_issue/_6854_``, whose enable comes from the input port
+``mem_req_ready[0]`` through a few gates with a budget of 470 ps outside the block. The copies far from the port, such
+as ``_6854__copy1``, ``copy2``, ``copy20`` and ``copy21``, miss most: the split by span gave this gate about 40 copies
+across the channels' registers. The rising target clocked the gates later still and gave those enables the time, at
+the cost of port skew. Hold at global route is still short at every corner. The gate before detailed routing stays
+failed, and no detailed route was started in this session.
+
+What failed or went unchecked
+-----------------------------
+
+- The seventh pass was not routed, extracted or signed off. RC correlation, stage margins, the ECO's route time and
+  every sign-off figure of this record's changes wait for a routed pass.
+- The route ECO's sessions ran on the sixth pass's database only up to the route, which was stopped for memory; the
+  reordered functional session (slew ahead of setup) has not run.
+- The setup margins of 116, 47 and 40 ps were measured on the sixth pass's database, before the changes of this record
+  moved the tree; the global-route repair reached 40 ps on all but 913 endpoints.
+- The block's share of the IR drop and the Liberty views' clock-to-output on the east edge were found and listed, not
+  worked on.
+- CI was not timed on a quiet machine.

@@ -33,3 +33,5 @@ eco-useful-skew,dcd785a,8,route ECO with useful skew (95 buffers; port registers
 eco-sessions-scratch,2fa0c44,8,route ECO sessions on the sixth pass's routed database (slew after setup; shift hold with scan_en free); route not finished,68148,,,-15.8,-15.8,5.0,,,16_seventh_pass_closure.rst
 pass7-first,72b4f92,8,clock tree with the per-um clock wire fit (stopped in global routing),68528,,53.4,-56.3,-11241.2,-142.4,,,16_seventh_pass_closure.rst
 pass7-grt,3d68e69,8,global route; gate before detailed routing failed (setup -41.5 ps against a 40 ps margin; port skew 62.2 ps; clock-pin slew at TT 36.5 ps),68528,,53.4,-51.0,-1015.6,-34.0,0,,16_seventh_pass_closure.rst
+pass7-balanced-grt,e9c0125,8,global route after leaf balancing with a fixed target; gate failed (setup -47.1 ps on one gate's enables; port skew 47.1 ps SS; clock-pin slew 39.4 ps TT),68528,,53.4,-49.7,-316.4,-32.2,0,,16_seventh_pass_closure.rst
+balance-rising-scratch,e9c0125,8,scratch: leaf balancing with the target taken again each round (487 buffers); gate failed (setup -12.5 ps; port skew 53.6 ps SS),68528,,53.4,-14.7,-200.6,-26.6,0,,16_seventh_pass_closure.rst
