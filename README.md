@@ -20,14 +20,18 @@ south-west, the shadow-tag banks as two stacked pairs in the east.
 
 Since then the flow has changed at the cause of each miss (run record 16): a refit RC table and measured stage margins,
 clock gates bounded by the span of their registers, a buffer for each macro's clock, a gate before detailed routing,
-a route ECO that repairs slew and hold in scan shift, a fixed outline, and CI cut from 38 to 24 minutes. The seventh
-pass, from synthesis at commit 3d68e69, has not yet been routed; its figures are in run record 16. No `make signoff`
-has yet run from an empty build folder in one piece.
+a route ECO that repairs slew and hold in scan shift, a fixed outline, leaf balancing of the clock tree, and CI cut
+from 38 to 24 minutes. The seventh pass ran from synthesis to global route in 65 minutes, against 104 for those stages
+of the sixth pass; with the leaf balancing of commit e9c0125 its gate before detailed routing showed clock-pin slew at
+TT of 39.4 ps and port-register skew of 47.1 / 43.2 / 41.1 ps at SS / TT / FF, and failed on setup (-47.1 ps on one
+input-driven gate's enables, against a 40 ps margin) and hold (-32.8 ps at FF). It has not been routed (run record
+16). No `make signoff` has yet run from an empty build folder in one piece.
 
 ## Targets and results
 
 "pass 6" is the sixth pass's sign-off run (`make signoff` at commit 7eb8ef7, report in `build/signoff/full`, run
-records 13 and 15). "CI" is `bash .ci/run` on a clean clone of commit 1410f5e with an empty HOME ("4 passed, 0
+records 13 and 15). "pass 7" is the seventh pass at global route, with the tree step of commit e9c0125
+(`make check-global-route`, run record 16). "CI" is `bash .ci/run` on a clean clone of commit 1410f5e with an empty HOME ("4 passed, 0
 failed"), from which the bench figures come.
 
 | target | limit | result | run | state |
@@ -36,8 +40,8 @@ failed"), from which the bench figures come.
 | hold, func, SS / TT / FF | 0 | met | pass 6 | met |
 | hold, shift, SS / TT / FF | 0 | -13.6 / -13.5 / -16.4 ps (`cfg_arvalid` to `u_regs/read_address_held`) | pass 6 | open |
 | slew and capacitance | Liberty's limits | 6 / 5 / 53 pins over 320 ps at SS / TT / FF | pass 6 | open |
-| clock-pin slew at TT | 60 ps | 174.0 ps, 193 of 12,034 pins over | pass 6 | open |
-| port-register clock skew | 47 ps from the mean | 64.8 ps at SS, 56.8 at TT, 53.2 at FF | pass 6 | open |
+| clock-pin slew at TT | 60 ps | 174.0 ps, 193 of 12,034 pins over; 39.4 ps at global route in pass 7 | pass 6, pass 7 | open |
+| port-register clock skew | 47 ps from the mean | 64.8 ps at SS, 56.8 at TT, 53.2 at FF; 47.1, 43.2 and 41.1 ps at global route in pass 7 | pass 6, pass 7 | open |
 | equivalence, RTL comparison, structure, gate simulation, crossings, placement, macros, grid, power, IR drop (3%), DRC, LVS, routing, parasitics, corners, exceptions, constrained endpoints, SDC, goals, mutants, coverage, bench | the specification's | passed | pass 6 | met |
 | die area (`goals`) | at most 39,460 um2 | 39,707 um2; the outline is now fixed at 39,457 um2 | pass 6 | fixed, to confirm |
 | `runs/signoff.csv` (`record`) | a recorded run | none yet | pass 6 | open |
