@@ -221,18 +221,22 @@ for the cause of each class of sign-off miss. Each finding gives the run that sh
    * - P3
      - Clock gates drove their registers with no tree below them: copies of 16 registers spread over 60 um gave 174
        ps of clock-pin slew at TT, macro clock pins loaded leaf nets, and gates were clustered four to a leaf over
-       up to 168 um.
+       up to 168 um. The tree builder balanced its branches coarsely.
      - Gate copies are bounded by the span of their registers as well as their count and sized for their load, each
-       macro has a buffer of its own, and gates are clustered twelve to a leaf within 40 um. A gate before detailed
-       routing judges clock-pin slew at TT and port-register skew with sign-off's limits.
-     - run record 16 (``make check-global-route`` on the seventh pass); ``make check-clock-tree`` and sign-off's
-       ``clocks`` group on the next routed pass
+       macro has a buffer of its own, gates are clustered twelve to a leaf within 40 um, and the leaves are balanced
+       to one arrival after the tree is built. A gate before detailed routing judges clock-pin slew at TT and
+       port-register skew with sign-off's limits.
+     - run record 16: at global route, clock-pin slew at TT 39.4 ps (174 ps in the sixth pass) and port-register skew
+       47.1 / 43.2 / 41.1 ps at SS / TT / FF (64.8 / 56.8 / 53.2); ``make check-clock-tree`` and sign-off's ``clocks``
+       group on the next routed pass
    * - P4
      - The route ECO rerouted the whole block: 680 to 738 changed nets took the detailed router through every
        region again, for over an hour.
-     - The ECO's route is a session of its own on the repaired database. The installed router runs its first
-       passes over every region whatever the change (run record 16).
-     - run record 16; open
+     - Not fixed yet. The route is a session of its own after the repair sessions, and the router's incremental mode
+       leaves nets that keep their wires out of its first three passes, but each pass still loads every region: the
+       first took 29.5 of the sixth pass's 74 minutes. The next attempt holds the untouched nets as fixed shapes, so
+       that the router works only where changed nets run.
+     - run record 16; open in ``signoff/pending`` (``full_pass``)
    * - P5
      - Hold in scan shift was repaired under the functional constraints only.
      - A second ECO session repairs hold under the shift constraints, with ``scan_en`` left free so that the clock
@@ -242,7 +246,7 @@ for the cause of each class of sign-off miss. Each finding gives the run that sh
    * - P6
      - A full run did not fit a working session (about 7.5 hours from an empty build folder).
      - Stage times are recorded at a pinned thread count, the stock metrics reports are skipped, and the clock
-       tree's hold repair shrinks with the skew.
+       tree's repair shrinks with the skew: synthesis to global route took 65 minutes against 104.
      - run record 16 (stage times of the seventh pass); open until a run from an empty folder
    * - P7
      - The outline followed each netlist and missed the die-area goal by 247 um2.
