@@ -176,7 +176,11 @@ CI now stops after global placement and runs the landing gate in both modes and 
 legalised copy, beside ``signoff run --early`` on the global placement (commit 1410f5e). A clean clone with an empty
 HOME passed ("4 passed, 0 failed") in 1,456 s, 24 minutes, on a machine loaded by other runs (load 11 to 29 on 15
 cores), against 38 minutes before. The ORFS metrics reports, which nothing read, took 1.5 to 3.5 minutes a stage and
-are skipped in every stage (commit 81f3ff5).
+are skipped in every stage (commit 81f3ff5). With that, a clean clone of commit 5bf49d2 with an empty HOME passed in
+1,060 s, 17 minutes 40 seconds::
+
+   4 passed, 0 failed
+   exit 0 wall 1060 s
 
 Seventh pass, first attempt
 ---------------------------
@@ -338,4 +342,5 @@ What failed or went unchecked
   moved the tree; the global-route repair reached 40 ps on all but 913 endpoints.
 - The block's share of the IR drop and the Liberty views' clock-to-output on the east edge were found and listed, not
   worked on.
-- CI was not timed on a quiet machine.
+- CI was timed once on the final code, with global-route checks of this record running beside it for its first
+  minutes.

@@ -21,7 +21,7 @@ south-west, the shadow-tag banks as two stacked pairs in the east.
 Since then the flow has changed at the cause of each miss (run record 16): a refit RC table and measured stage margins,
 clock gates bounded by the span of their registers, a buffer for each macro's clock, a gate before detailed routing,
 a route ECO that repairs slew and hold in scan shift, a fixed outline, leaf balancing of the clock tree, and CI cut
-from 38 to 24 minutes. The seventh pass ran from synthesis to global route in 65 minutes, against 104 for those stages
+from 38 to 18 minutes. The seventh pass ran from synthesis to global route in 65 minutes, against 104 for those stages
 of the sixth pass; with the leaf balancing of commit e9c0125 its gate before detailed routing showed clock-pin slew at
 TT of 39.4 ps and port-register skew of 47.1 / 43.2 / 41.1 ps at SS / TT / FF, and failed on setup (-47.1 ps on one
 input-driven gate's enables, against a 40 ps margin) and hold (-32.8 ps at FF). It has not been routed (run record
@@ -31,8 +31,8 @@ input-driven gate's enables, against a 40 ps margin) and hold (-32.8 ps at FF). 
 
 "pass 6" is the sixth pass's sign-off run (`make signoff` at commit 7eb8ef7, report in `build/signoff/full`, run
 records 13 and 15). "pass 7" is the seventh pass at global route, with the tree step of commit e9c0125
-(`make check-global-route`, run record 16). "CI" is `bash .ci/run` on a clean clone of commit 1410f5e with an empty HOME ("4 passed, 0
-failed"), from which the bench figures come.
+(`make check-global-route`, run record 16). "CI" is `bash .ci/run` on a clean clone of commit 5bf49d2 with an empty HOME ("4 passed, 0
+failed", 1,060 s), from which the bench figures come; the commits after it change only documents and run records.
 
 | target | limit | result | run | state |
 |---|---|---|---|---|
@@ -57,7 +57,7 @@ failed"), from which the bench figures come.
 | Liberty views against the database | 10 ps | east-edge clock-to-output up to -72.1 ps at SS | pass 6 | open |
 | Vt mix | SLVT at most 32% | 1.78% of 79,189 cells | pass 6 | met |
 | four-state reset simulation, scan shift simulation | no unknown control output; every chain | passed; 8 chains of 1,504 to 1,505 flops | pass 6 | met |
-| CI time | about 20 minutes | 24 minutes on a loaded machine | CI | open |
+| CI time | about 20 minutes | 17 minutes 40 seconds | CI | met |
 | `make signoff` from an empty build folder | one run | not yet; about 7.5 hours for the sixth pass over two sessions | none | open |
 
 ## Closed and open
