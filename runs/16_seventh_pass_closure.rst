@@ -328,7 +328,19 @@ copies of one gate in the memory issue unit, ``u_mem_issue/_6854_``, whose enabl
 ``mem_req_ready[0]`` through a few gates with a budget of 470 ps outside the block. The copies far from the port, such
 as ``_6854__copy1``, ``copy2``, ``copy20`` and ``copy21``, miss most: the split by span gave this gate about 40 copies
 across the channels' registers. The rising target clocked the gates later still and gave those enables the time, at
-the cost of port skew. Hold at global route is still short at every corner. The gate before detailed routing stays
+the cost of port skew. The worst of these paths, on the balanced tree at global route:
+
+.. code-block:: text
+
+   470.0  862.0 v input external delay                (mem_req_ready[0])
+    ...   1135.8 v load_slew23477/Y (BUFx16f)          6 loads, 34.6 fF
+   66.7  1202.5 v u_mem_issue/_6854__copy20/ENA        slew 200.4 ps
+  -67.5  1155.4   library setup time
+         -47.1    slack (VIOLATED)
+
+The enable reaches the far copies over a long last wire at 200 ps of slew, and the gate's setup time grows with that
+slew to 67.5 ps. Both are inside the library's 320 ps limit, so no repair touches them: a tighter slew bound on enable
+nets, or fewer copies for a gate whose enable comes from a port, is the next step. Hold at global route is still short at every corner. The gate before detailed routing stays
 failed, and no detailed route was started in this session.
 
 What failed or went unchecked
