@@ -27,12 +27,7 @@ foreach corner {slow fast} {
 report_slack repaired
 
 # reroute the nets of every changed or moved cell
-# Each of their pins is connected again, so that the incremental global route, which follows changes made in its own
-# session, takes the nets that the repair sessions before this one changed.
-foreach {layer adjustment} $::env(GRT_PIN_LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
+set changed {}
 set nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -40,25 +35,91 @@ foreach inst [$block getInsts] {
       && [lindex [dict get $routed $name] 1] eq [$inst getLocation]} {
     continue
   }
+  lappend changed $inst
   foreach term [$inst getITerms] {
     set net [$term getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set nets [$net getName] $net
-      $term disconnect
-      $term connect $net
     }
   }
 }
+set own [dict size $nets]
+
+# nets whose wires run over or beside a changed cell
+# The detailed router keeps every net that has wires fixed for its first three iterations, so a kept wire over a new
+# cell's pins left a violation that only the fourth iteration cleared, after three passes over the whole block. Nets
+# with a wire on M1 to M3 within 0.1 um across and 0.05 um along the rows of a changed cell are rerouted with the
+# cell's own nets. A wire seldom leaves its pins' box by more than 2 um, which bounds the search.
+set unit [$block getDbUnitsPerMicron]
+set boxes {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - 0.1 * $unit}] [expr {[$box yMin] - 0.05 * $unit}] \
+    [expr {[$box xMax] + 0.1 * $unit}] [expr {[$box yMax] + 0.05 * $unit}]]
+}
+proc overlaps_changed_cell {x0 y0 x1 y1} {
+  foreach box $::boxes {
+    lassign $box a b c d
+    if {$x0 <= $c && $x1 >= $a && $y0 <= $d && $y1 >= $b} {
+      return 1
+    }
+  }
+  return 0
+}
+set reach [expr {2 * $unit}]
+set paths [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $nets [$net getName]]} {
+    continue
+  }
+  set box [$net getTermBBox]
+  if {![overlaps_changed_cell [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]} {
+    continue
+  }
+  $paths begin [$net getWire]
+  set near 0
+  while {!$near && [$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set layer [[[$shape getTechVia] getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer in {M1 M2 M3} && [overlaps_changed_cell [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+        set near 1
+        break
+      }
+    }
+  }
+  if {$near} {
+    dict set nets [$net getName] $net
+  }
+}
+
+# Wires go before the global route, which then routes exactly the nets without wires and keeps every other net's
+# guides. Its incremental mode, started in a session after the changes were made, routed none of them, which left the
+# new nets without guides and the detailed route with unrouted nets.
 foreach net [dict values $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO [expr {[llength [$block getInsts]] - [dict size $routed]}] cells added, [dict size $nets] nets to reroute"
-global_route -end_incremental
+puts "ECO [expr {[llength [$block getInsts]] - [dict size $routed]}] cells added, [llength $changed] changed,\
+  $own nets on them and [expr {[dict size $nets] - $own}] nets beside them to reroute"
 
-set arguments [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1]
+foreach {layer adjustment} $::env(GRT_PIN_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+if {[dict size $nets] > 0} {
+  global_route -allow_congestion -verbose
+}
+
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -drc_report_iter_step 1 -verbose 1]
 append_env_var arguments dbProcessNode -db_process_node 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
@@ -106,7 +167,7 @@ while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_route_eco_antennas.log
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
   error "the ECO left unrouted nets"
 }
 
