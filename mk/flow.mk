@@ -248,6 +248,9 @@ views: $(if $(VIEWS_FROM),,final)
 # scan shift simulation, and the floorplan and scan check on the detailed placement.
 OWN_CHECKS = $(OWN_CHECK_TARGETS) check-scan-shift flow-check
 
+# SIGNOFF_FLAGS passes flags to the sign-off run, such as --record for the closing run.
+SIGNOFF_FLAGS ?=
+
 # Every step runs whatever failed before it, so that one run gives the whole list of what is open. The views and the
 # project's own checks read only the flow's results, so they run beside the sign-off run: the checks first, since the
 # views carry their RC-correlation and stage-margin logs, then the views and the check of their timing.
@@ -266,7 +269,7 @@ signoff:
 	  if $(MAKE) --no-print-directory check-view-timing > build/signoff/check-view-timing.log 2>&1; then \
 	    record PASS check-view-timing; else record FAIL "check-view-timing (build/signoff/check-view-timing.log)"; fi ) & \
 	start=$$(date +%s); \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(NUM_CORES) > build/signoff/full.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(NUM_CORES) $(SIGNOFF_FLAGS) > build/signoff/full.log 2>&1; \
 	echo "signoff $$(( $$(date +%s) - start )) s at $(NUM_CORES) threads" >> $(FLOW_BUILD)/stage_times.txt; \
 	verdict=$$(tail -n 1 build/signoff/full.log); \
 	case "$$verdict" in "SIGNOFF PASS"*) record PASS "signoff: $$verdict";; \
