@@ -20,10 +20,21 @@ proc report_slack {label} {
 report_slack before
 
 # cells as routed, for the sessions after this one
+# Each cell's pins and nets are kept too, since a pin swap changes neither master nor place.
+proc connections {inst} {
+  set pins {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend pins "[[$term getMTerm] getName]=[$net getName]"
+    }
+  }
+  return [join [lsort $pins] " "]
+}
 set routed [dict create]
 set file [open $::env(RESULTS_DIR)/5_2_route_cells.tsv w]
 foreach inst [$block getInsts] {
-  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus] [connections $inst]]
   dict set routed [$inst getName] $state
   puts $file [join [list [$inst getName] {*}$state] \t]
 }

@@ -15,10 +15,21 @@ proc report_slack {label} {
 set routed [dict create]
 set file [open $::env(RESULTS_DIR)/5_2_route_cells.tsv]
 while {[gets $file line] >= 0} {
-  lassign [split $line \t] name master location status
-  dict set routed $name [list $master $location $status]
+  lassign [split $line \t] name master location status pins
+  dict set routed $name [list $master $location $status $pins]
 }
 close $file
+
+proc connections {inst} {
+  set pins {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend pins "[[$term getMTerm] getName]=[$net getName]"
+    }
+  }
+  return [join [lsort $pins] " "]
+}
 
 # functional timing after both repairs, on the parasitics before them
 foreach corner {slow fast} {
@@ -27,13 +38,27 @@ foreach corner {slow fast} {
 report_slack repaired
 
 # reroute the nets of every changed or moved cell
+# A pin swap leaves master and place as they were, and its wires then reach the other pin: the tenth pass's LVS
+# found two such opens on u_mem_issue/_4512_.
 set changed {}
 set nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]
-      && [lindex [dict get $routed $name] 1] eq [$inst getLocation]} {
-    continue
+  if {[dict exists $routed $name]} {
+    lassign [dict get $routed $name] master location status pins
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      if {$pins eq [connections $inst]} {
+        continue
+      }
+      lappend changed $inst
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && "[[$term getMTerm] getName]=[$net getName]" ni [split $pins " "]} {
+          dict set nets [$net getName] $net
+        }
+      }
+      continue
+    }
   }
   lappend changed $inst
   foreach term [$inst getITerms] {
@@ -119,6 +144,19 @@ if {[dict size $nets] > 0} {
   global_route -allow_congestion -verbose
 }
 
+# Rules off the kept nets for the route. A trunk rule's double spacing, read back from the database, turns the pin
+# vias that the first route placed at the default spacing beside a rail into some 700 violations across the block,
+# which the router leaves until its fourth iteration since those nets keep their wires. The rules return after it.
+set rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && ![dict exists $nets [$net getName]]} {
+    lappend rules $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+puts "ECO [expr {[llength $rules] / 2}] kept nets route without their rule"
+
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -drc_report_iter_step 1 -verbose 1]
 append_env_var arguments dbProcessNode -db_process_node 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
@@ -169,6 +207,9 @@ while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_route_eco_antennas.log
 if {![design_is_routed -verbose]} {
   error "the ECO left unrouted nets"
+}
+foreach {net rule} $rules {
+  $net setNonDefaultRule $rule
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
