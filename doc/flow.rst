@@ -446,7 +446,7 @@ route of about 25 minutes and a detailed route that started over on the whole bl
 The global router keeps 45% of the M2 tracks and 35% of the M3 tracks for pin access (``GRT_PIN_LAYER_ADJUSTMENTS``),
 against the platform's flat 0.25 on every layer. The sixth pass's detailed route began with 32,707 violations in its
 first iteration, three fifths of them on M2 and 10,329 of those end-of-line keep-outs beside cell pins, where the
-global route had filled M2 as if its tracks were free. The same setting is read by the ECO's incremental global route, so that the
+global route had filled M2 as if its tracks were free. The same setting is read by the ECO's global route, so that the
 rerouted nets are held to the same capacity.
 
 **Route ECO.** ``make eco`` works on the router's copy (``5_2_route_drt.odb``) in four sessions. The first extracts
@@ -471,20 +471,31 @@ while sign-off times it. Hold checks do not depend on the period, so the free ``
 alike. On the sixth pass's database the session found 73 endpoints short by up to 21.4 ps and fixed them with 71
 buffers. It writes ``5_2_route_eco_shift.odb``.
 
-The fourth, ``route_eco_route.tcl``, reports functional timing after both repairs (``ECO repaired``), then removes the
-wires of each net on a new, resized or moved cell. It connects each pin of those cells again inside an incremental
-global route, which follows only changes made in its own session, so that the route gives those nets guides, and the
-detailed router routes them and repairs antennas. If the router stops on a pin without an access point (DRT-1231),
-the nets its message names lose their wires too and it runs again, up to five times. The pin's name is read from the
-router's captured output (``tee -variable``), since the error that the command returns holds only the number. With nothing changed the route
-is skipped. The detailed router's first passes go through every region of the block however few nets changed: the
-sixth pass's 680 nets took 1 hour 14 minutes, 29.5 minutes of it in the first iteration, and moved the slack of
-untouched paths by some tens of picoseconds (run records 15 and 16). On the eighth pass's routed database, 40 nets took 16 minutes an iteration and
-the violations between them and kept wires fell only from 857 to 813 in two iterations, since the router leaves nets
-that keep their wires alone for its first three (run record 17). The log's ``ECO before``, ``ECO skew``, ``ECO
-design``, ``ECO setup``, ``ECO hold``, ``ECO shift`` and ``ECO after`` lines give the slack at each corner, and the
-result is ``5_2_route.odb``, which the final stage reads. Both corners are loaded in each session, so the fast
-corner's hold into ``reg_clk`` is judged with the slow latency up to the divider, as after the tree.
+The fourth, ``route_eco_route.tcl``, reports functional timing after both repairs (``ECO repaired``) and then reroutes
+the changed part of the layout. It takes the nets of each new, resized or moved cell, the nets on each pin whose net
+changed, and each net with a wire on M1 to M3 within 0.1 um across and 0.05 um along the rows of such a cell. Pins are
+compared because a pin swap leaves master and place as they were: in the tenth pass two nets swapped on
+``u_mem_issue/_4512_`` kept their wires on the old pins and failed LVS (run record 19). It removes their wires and
+runs a plain global route, which routes exactly the nets without wires and keeps every other net's guides, and the
+detailed router then routes those nets and repairs antennas.
+
+The nets that keep their wires route without their non-default rule, which returns afterwards: read back from the
+database, the trunk rule's double spacing counts against pin vias that the first route placed at the layer's spacing
+beside a rail, about 700 violations over the whole block that the router held until its fourth iteration (run record
+19). The nets beside a changed cell go with it because the detailed router holds every net that keeps its wires fixed
+for its first three iterations, so that a kept wire over a new cell's pin waited for the fourth: on the eighth pass's
+routed database 40 nets took 16 minutes an iteration, and the violations between them and kept wires fell only from
+857 to 813 in two iterations (run record 17). The incremental global route is not used, since it follows only changes
+made in its own session: started after the repair sessions it routed none of the ninth pass's 47 nets, whose ECO route
+then ended without violations but with those nets unrouted (run record 19).
+
+If the router stops on a pin without an access point (DRT-1231), the nets its message names lose their wires too and
+it runs again, up to five times. The pin's name is read from the router's captured output (``tee -variable``), since
+the error that the command returns holds only the number. With nothing changed the route is skipped, and the stage
+fails if any net is left unrouted. The log's ``ECO before``, ``ECO skew``, ``ECO design``, ``ECO setup``, ``ECO
+hold``, ``ECO shift`` and ``ECO after`` lines give the slack at each corner, and the result is ``5_2_route.odb``,
+which the final stage reads. Both corners are loaded in each session, so the fast corner's hold into ``reg_clk`` is
+judged with the slow latency up to the divider, as after the tree.
 
 **Gate before detailed routing.** ``make route`` first runs ``make check-global-route`` on the global route's
 database and parasitics, one corner to a session: setup at SS against ``setup_margin(grt)``, hold at every corner,
