@@ -486,8 +486,8 @@ beside a rail, about 700 violations over the whole block that the router held un
 for its first three iterations, so that a kept wire over a new cell's pin waited for the fourth: on the eighth pass's
 routed database 40 nets took 16 minutes an iteration, and the violations between them and kept wires fell only from
 857 to 813 in two iterations (run record 17). The incremental global route is not used, since it follows only changes
-made in its own session: started after the repair sessions it routed none of the ninth pass's 47 nets, whose ECO route
-then ended without violations but with those nets unrouted (run record 19).
+made in its own session: started after the repair sessions it routed none of the ninth pass's 47 nets, and the 24 new
+ones among them, which had no guides, were left unrouted (run record 19).
 
 If the router stops on a pin without an access point (DRT-1231), the nets its message names lose their wires too and
 it runs again, up to five times. The pin's name is read from the router's captured output (``tee -variable``), since

@@ -113,8 +113,9 @@ ECO route (run record 17):
    [INFO DRT-0267] cpu time = 03:34:14, elapsed time = 00:19:10, memory = 31698.66 (MB), peak = 35499.93 (MB)
 
 The second and third iterations left 705 violations each, since the router keeps the wires of untouched nets out of
-its first three iterations. The session ended during the fourth, so the run
-has no final database, no GDS, no own checks, no views and no sign-off verdict. Its build folder is not kept.
+its first three iterations. The route reached no violation after 53 minutes, and the stage then failed because the 24
+nets of the new cells had no wires (run record 19 gives the cause), so the run has no final database, no GDS, no own checks,
+no views and no sign-off verdict. Its build folder is not kept.
 
 The cause of the ECO route's length is the same in both passes: 24 to 19 added cells and 40 to 47 rerouted nets land
 among kept wires, mostly on M1 and M2 beside the new cells, and those conflicts wait for the fourth iteration. The next

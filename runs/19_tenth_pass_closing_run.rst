@@ -17,20 +17,23 @@ violations and took 19.2, 22.4, 5.7 and 5.3 minutes for the first four, and the 
 
    Error: route_eco_route.tcl, the ECO left unrouted nets
 
-The 24 cells that the repair sessions had added were not connected. The ECO's route had removed the wires of the 47
-changed nets and connected their pins again inside an incremental global route, which reported that it rerouted no
-net: the incremental mode follows only the changes made in its own session, and the cells had been added in the two
-sessions before it. The detailed router routes only nets with guides, so it left those 47 nets alone and spent its
-iterations on the conflicts between kept wires and the new cells' pins.
+The 24 nets that the repair sessions had created with their cells were not routed. The ECO's route had removed the
+wires of the 47 changed nets and connected their pins again inside an incremental global route, which reported that it
+rerouted no net: the incremental mode follows only the changes made in its own session, and the cells had been added
+in the two sessions before it. The older nets among the 47 still had their guides from the first global route and
+were routed again, but the new nets had none, and the detailed router routes only nets with guides. Its iterations
+went on the conflicts between kept wires and the new cells' pins.
 
 Commit b31fd90 removes the wires of the changed nets and then runs a plain global route, which routes exactly the nets
 without wires and leaves every other net's guides as they are. It also takes every net with a wire on M1 to M3 within
 0.1 um across and 0.05 um along the rows of a changed cell, since the detailed router holds nets with wires fixed for
-three iterations, and those were the conflicts that the ninth pass's first iterations could not settle. On a copy of
+three iterations, and the conflicts that the ninth pass's first iterations left were taken to lie between such wires
+and the new cells. The tenth pass showed that most of them lay elsewhere (below). On a copy of
 the ninth pass's repaired database this took 25 changed cells, their 47 nets and 141 nets beside them, and the global
 route gave guides to all 188 in 24 seconds. The search for neighbours took 4 seconds. A scratch detailed route with the
 guides alone, without the neighbours, found 911 violations in its first iteration (206 metal spacing on M1, 493 on M2)
 and was stopped after 21 minutes; the route with the neighbours was first run in this pass.
+
 Stage times
 -----------
 
