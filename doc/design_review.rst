@@ -211,15 +211,18 @@ for the cause of each class of sign-off miss. Each finding gives the run that sh
        measured shift from that stage's estimate to extraction.
      - run record 16 (refit); run record 17: the eighth pass's shift from global route to extraction has a 99th
        percentile of 11.3 ps against 40.0, the margins are refit from it (placement 92, tree 21, global route 12 ps),
-       and ``make check-stage-margins`` passes on its routed database; ``make check-rc-correlation`` on the next
-       pass's final database
+       and ``make check-stage-margins`` passes on its routed database; run record 19: on the tenth pass's final
+       database no endpoint of 27,890 that meets the global-route margin fails after extraction (least 9.0 ps), while
+       ``make check-rc-correlation`` puts 25.2% (M2) to 60.9% (M5) of the nets within 12%, open in
+       ``signoff/pending`` (``rc_correlation``)
    * - P2
      - One driver for a block-wide data net: the worst setup paths and slews lay on high-fanout nets in the store
        check.
      - Data nets are bounded to 24 loads for every repair from the floorplan on, and the route ECO repairs slew and
        load with a 20% margin. The one register that fanned out to all four tag banks, the clear walk, has a copy for
        each bank in the RTL. The 68-load net of the worst path lies within one bank and is left to the bound.
-     - run record 16; worst paths and ``vbe:electrical`` at sign-off
+     - run record 16; run record 19: sign-off of the tenth pass finds no slew, capacitance or fanout violation at
+       any corner, and setup at SS is 9.0 ps
    * - P3
      - Clock gates drove their registers with no tree below them: copies of 16 registers spread over 60 um gave 174
        ps of clock-pin slew at TT, macro clock pins loaded leaf nets, and gates were clustered four to a leaf over
@@ -231,23 +234,26 @@ for the cause of each class of sign-off miss. Each finding gives the run that sh
      - run record 16: at global route, clock-pin slew at TT 39.4 ps (174 ps in the sixth pass) and port-register skew
        47.1 / 43.2 / 41.1 ps at SS / TT / FF (64.8 / 56.8 / 53.2); run record 17: with trunk split and enable trees,
        33.5 ps and 31.7 / 23.2 / 19.1 ps at the eighth pass's global route, and hold met at every corner there;
-       ``make check-clock-tree`` and sign-off's ``clocks`` group on the next routed pass
+       run record 19: at the tenth pass's sign-off, clock-pin slew at TT 37.8 ps and port-register skew
+       28.0 / 21.4 / 17.7 ps, and ``make check-clock-tree`` passes
    * - P4
      - The route ECO rerouted the whole block: 680 to 738 changed nets took the detailed router through every
        region again, for over an hour.
-     - Not fixed yet. The route is a session of its own after the repair sessions, and the router's incremental mode
-       leaves nets that keep their wires out of its first three passes, but each pass still loads every region: the
-       first took 29.5 of the sixth pass's 74 minutes. With the tree and margins of the eighth pass the ECO changed
-       40 nets, not 700, yet each iteration still took 16 minutes and the conflicts with kept wires waited for the
-       fourth. The next attempt removes the wires that cross the changed cells with the changed nets, so that the
-       first iteration settles them. A stop on DRT-1231 now names its pin and is retried.
-     - run records 16 and 17; open in ``signoff/pending`` (``full_pass``)
+     - With the tree and margins of the eighth pass the ECO changes some 25 cells, not 700 nets. The route removes the
+       wires of their nets, of nets on any pin whose net changed, and of nets with wires beside them, gives those
+       nets guides in a plain global route, and takes the trunk rule off the nets that keep their wires for the
+       route, since read back from the database the rule made some 700 violations far from any change that waited
+       for the router's fourth iteration. A stop on DRT-1231 names its pin and is retried.
+     - run records 17 and 19: the tenth pass's ECO route took 34 minutes and left two nets open after a pin swap;
+       with commit 1776b2d, run again from that pass's detailed route, 14.8 minutes with setup 10.4 ps after it
+       against 10.5 ps before; not yet in a run from an empty build folder (``full_pass``)
    * - P5
      - Hold in scan shift was repaired under the functional constraints only.
      - A second ECO session repairs hold under the shift constraints, with ``scan_en`` left free so that the clock
        passes the divider's gate in OpenSTA, and the route session reports functional timing after both repairs.
      - run record 16 (73 endpoints repaired on the sixth pass's database); run record 18: in the ninth pass the shift
-       session found hold at FF at 3.0 ps and left 5.8 ps; ``vbe:slack`` in the shift mode on the next sign-off run
+       session found hold at FF at 3.0 ps and left 5.8 ps; run record 19: sign-off of the tenth pass has hold in the
+       shift mode of 12.9 / 12.7 / 4.7 ps at SS / TT / FF
    * - P6
      - A full run did not fit a working session (about 7.5 hours from an empty build folder).
      - Stage times are recorded at a pinned thread count, the stock metrics reports are skipped, and the clock
@@ -255,11 +261,13 @@ for the cause of each class of sign-off miss. Each finding gives the run that sh
      - run record 16 (stage times of the seventh pass); run record 18: the ninth pass, the first ``make signoff``
        from an empty build folder, took 2 hours 5 minutes to the end of detailed routing at 12 threads, with the
        refit margins cutting the global route's setup repair from 597 to 81 seconds, and was stopped in its route
-       ECO; open until a run finishes within 5.5 hours
+       ECO; run record 19: the tenth pass, ``make signoff`` from an empty build folder at 12 threads, finished in
+       3 hours 10 minutes
    * - P7
      - The outline followed each netlist and missed the die-area goal by 247 um2.
      - The core is fixed at 158.598 by 237.870 um, the RTL-freeze figures, a die of 39,457 um2.
-     - seventh pass floorplan (Specification, Floorplan); sign-off's ``goals``
+     - seventh pass floorplan (Specification, Floorplan); run record 19: sign-off's ``goals`` passes on the tenth
+       pass's die of 39,457 um2
    * - P8
      - The placed count of about 87,000 instances was read as a miss of the planned cell count, and the locked
        ``cells`` ceiling as a restatement of it.
