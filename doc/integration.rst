@@ -8,12 +8,10 @@ integration needs from the block's hand-off: its outline and pins, power, clocks
 technology set-up that the chip's other blocks take over, and what is still open. The ports, registers and the outcome
 of every meeting of requests are in the Interface, and the reasons behind the rules below are in the Specification.
 
-Every figure on this page comes from the sixth pass, whose final database and sign-off run were made by ``make
-signoff`` at commit 7eb8ef7 (run records 13 and 15). The block is not signed off. The views that this page describes
-were built again from that final database with the views step of this page's commit (``make views VIEWS_FROM=``
-that pass's build folder), which adds the M8 supply pins, the AXI4-Lite arcs, the pin map and the technology set-up
-to what ``make signoff`` wrote. The closing run rebuilds the views, and each figure is refreshed from the file named in
-the table below, in that run's build folder.
+Every figure on this page comes from the tenth pass, the closing run, made by ``make signoff`` from an empty build
+folder at commit d392a17 (run record 19). ``make signoff`` wrote the views that this page describes itself, M8 supply
+pins, AXI4-Lite arcs, pin map and technology set-up included. The block is not signed off. Each figure is taken from
+the file named in the table below, in that run's build folder.
 
 .. list-table:: Sources of the figures
    :header-rows: 1
@@ -27,12 +25,17 @@ the table below, in that run's build folder.
    * - clock insertion delay and skew
      - the ``clocks`` figures of ``signoff/full/report.json``, and the ``sink`` rows of
        ``signoff/full/timing/func/SS/sta.tsv`` (``TT``, ``FF`` alike)
+   * - insertion delay in the Liberty views
+     - ``views/vbe_slow.lib``, ``vbe_typical.lib``, ``vbe_fast.lib``
    * - scan chains
      - ``flow/reports/asap7/vbe/base/scan_chains_cts.txt``
    * - Liberty against the database
-     - ``checks/view_timing_slow.txt`` (``typical``, ``fast`` alike), written by ``make check-view-timing``
+     - ``checks/view_timing_slow.txt`` (``typical``, ``fast`` alike), written by ``make check-view-timing``, and
+       ``checks/cases/view_timing_port_driver/view_timing_slow.txt`` for its bad case
+   * - technology set-up
+     - ``views/setup/``
    * - open items
-     - ``signoff/pending``
+     - ``signoff/pending`` and the ``routing``, ``lvs`` and ``parasitics`` checks of ``signoff/full/report.json``
 
 Neighbours
 ----------
@@ -88,27 +91,26 @@ Outline and pins
 The block is a rectangle with its origin at the south-west corner. The core sits 2.16 um inside the die on every
 side, and the ring between them holds no cells.
 
-.. list-table:: Outline, sixth pass
+.. list-table:: Outline, tenth pass
    :header-rows: 1
 
    * - item
      - size
    * - die
-     - 163.404 x 243.000 um, 39,707 um2
+     - 162.918 x 242.190 um, 39,457 um2
    * - core
-     - 159.084 x 238.680 um, from (2.160, 2.160)
-   * - outline fixed for the closing run
+     - 158.598 x 237.870 um, from (2.160, 2.160)
+   * - outline fixed at RTL freeze
      - die 162.918 x 242.190 um, 39,457 um2 (Specification, Floorplan)
 
-The sixth pass's die is 247 um2 larger than the outline fixed at RTL freeze, since its floorplan step sized the core
-from its own area estimate. The chip floorplan should reserve the fixed outline and take the final size from the
-closing run's LEF.
+The tenth pass's die is exactly the outline fixed at RTL freeze, so the chip floorplan can reserve the size that the
+block's LEF gives.
 
 Every signal pin is a rectangle on the die edge, 0.48 um deep, on one of the two layers of its edge. Each group sits on
 the stretch of edge given in the second table, measured from the south end (west and east edges) or the west end
 (north edge) to the pins' centres.
 
-.. list-table:: Signal pins by edge and layer, sixth pass
+.. list-table:: Signal pins by edge and layer, tenth pass
    :header-rows: 1
 
    * - edge
@@ -116,8 +118,8 @@ the stretch of edge given in the second table, measured from the south end (west
      - upper layer
      - pins
    * - west
-     - M4, 510
-     - M6, 385
+     - M4, 508
+     - M6, 387
      - 895
    * - east
      - M4, 1,212
@@ -132,7 +134,7 @@ the stretch of edge given in the second table, measured from the south end (west
      - none
      - 0
 
-.. list-table:: Pin groups along each edge, sixth pass
+.. list-table:: Pin groups along each edge, tenth pass
    :header-rows: 1
 
    * - edge
@@ -143,13 +145,13 @@ the stretch of edge given in the second table, measured from the south end (west
    * - west
      - ``lsu_req_*``
      - 98
-     - 213.516
-     - 240.492
+     - 212.940
+     - 239.696
    * - west
      - ``lsu_wdata_*``
      - 258
-     - 141.712
-     - 213.228
+     - 141.708
+     - 212.652
    * - west
      - ``lsu_done_*``
      - 7
@@ -163,38 +165,38 @@ the stretch of edge given in the second table, measured from the south end (west
    * - east
      - ``vc_req_*``
      - 100
-     - 223.568
-     - 240.540
+     - 222.864
+     - 239.760
    * - east
      - ``vc_wdata_*``
      - 258
-     - 179.292
-     - 223.404
+     - 178.768
+     - 222.684
    * - east
      - ``vc_done_*``
      - 4
+     - 178.092
      - 178.620
-     - 179.148
    * - east
      - ``mem_req_*``
      - 516
-     - 90.064
-     - 178.448
+     - 89.964
+     - 177.936
    * - east
      - ``vc_fill_*``
      - 45
-     - 82.332
-     - 89.872
+     - 82.284
+     - 89.808
    * - east
      - ``vc_evict_*``
      - 45
-     - 74.640
-     - 82.188
+     - 74.576
+     - 82.092
    * - east
      - ``vc_inv_*``
      - 43
      - 67.260
-     - 74.448
+     - 74.412
    * - east
      - ``mem_rsp_*``
      - 1,108
@@ -225,9 +227,9 @@ wires to the mesh stop must leave it eastward on the same layers and tracks.
 Keep-outs and routing layers
 ----------------------------
 
-Signals inside the block are routed on M1 to M7 (in the sixth pass on M2 to M7 alone, M1 carrying only cell pins and
+Signals inside the block are routed on M1 to M7 (in the tenth pass on M2 to M7 alone, M1 carrying only cell pins and
 rails), and M8 and M9 carry the block's power grid and nothing else. The LEF obstructs every layer from M1 to M9 over
-the whole die but a strip 0.325 um deep along the south edge, so no chip wire crosses the block and chip wires reach
+the whole die but a strip 0.053 um deep along the south edge, so no chip wire crosses the block and chip wires reach
 its signal pins only from outside the die edge. The sign-off's routed length is zero on M1, M8 and M9. The block asks
 for no halo of its own around the die, and its placement blockages and macro halos lie inside the core and are not
 part of the abstract.
@@ -238,7 +240,7 @@ Power
 The block has one supply, ``VDD``, and its ground ``VSS``. Its grid has follow-pin rails on M1 and M2, straps on M5,
 M6 and M7, and wide straps on M8 and M9. The LEF gives the M8 and M9 straps as the supply pins.
 
-.. list-table:: Supply pins, sixth pass
+.. list-table:: Supply pins, tenth pass
    :header-rows: 1
 
    * - layer
@@ -251,14 +253,14 @@ M6 and M7, and wide straps on M8 and M9. The LEF gives the M8 and M9 straps as t
      - north to south
      - ``VDD``
      - 14
-     - x = 9.46 and 151.46 um
-     - y = 2.151 to 240.849 um
+     - x = 9.46 and 149.86 um
+     - y = 2.151 to 240.039 um
    * - M9
      - north to south
      - ``VSS``
      - 15
      - x = 4.06 and 155.26 um
-     - y = 2.151 to 240.849 um
+     - y = 2.151 to 240.039 um
    * - M8
      - west to east
      - ``VDD``
@@ -281,10 +283,10 @@ V9 or with straps of its own joined to them, since sign-off analysed the drop wi
 supply. The M8 straps are pins as well, so that a chip grid can also join the block on M8.
 
 The static IR drop limit is 3% of the supply on each rail, from the chip's bumps to every cell, and the drops of the
-block and of the chip's grid add. The Specification gives the block 1% and the chip 2%. The sixth pass's sign-off
+block and of the chip's grid add. The Specification gives the block 1% and the chip 2%. The tenth pass's sign-off
 (``ir``, static, at the typical corner's 0.70 V with the block fed at its M9 pins) measured:
 
-.. list-table:: Static IR drop of the block, sixth pass
+.. list-table:: Static IR drop of the block, tenth pass
    :header-rows: 1
 
    * - rail
@@ -292,18 +294,18 @@ block and of the chip's grid add. The Specification gives the block 1% and the c
      - share of the 3%
      - worst point
    * - ``VDD``
-     - 20.2 mV, 2.89%
-     - 96%
-     - ``clkbuf_leaf_197_clk_regs`` at (27.594, 87.21)
+     - 12.6 mV, 1.81%
+     - 60%
+     - reorder bank ``u_rob/g_bank[5]`` at (34.744, 53.664)
    * - ``VSS``
-     - 19.9 mV, 2.84%
-     - 95%
+     - 11.5 mV, 1.65%
+     - 55%
      - reorder bank ``u_rob/g_bank[5]`` at (34.744, 53.28)
 
-The block alone uses almost the whole limit, and leaves about 0.8 mV, 0.11% of the supply, for the chip's grid from
-the bumps to the block's M9 pins, against the 14 mV planned. The analysis takes 120.6 mW for the block (the workload
-run of the testbench at the typical corner), 90.9 mW of it in the twelve macros, whose power comes from typical-only
-models, so the figure is an estimate. It is listed below among the open items.
+The block alone uses more than its 1% share, and leaves 8.4 mV on ``VDD`` (1.19% of the supply) and 9.5 mV on ``VSS``
+for the chip's grid from the bumps to the block's M9 pins, against the 14 mV planned. The analysis takes 123.0 mW for
+the block (the workload run of the testbench at the typical corner), 90.9 mW of it in the twelve macros, whose power
+comes from typical-only models, so the figure is an estimate. It is listed below among the open items.
 
 Clocks
 ------
@@ -313,7 +315,7 @@ setup and 8 ps of hold uncertainty. ``reg_clk`` is divided inside the block. The
 block's registers from the rising edge at the ``clk`` pin, with the constraints' port driver on ``clk`` and the 5%
 derates, from the sign-off run's arrival at each register's clock pin (midway between its early and late arrival).
 
-.. list-table:: Clock insertion delay and skew, sixth pass (``func``)
+.. list-table:: Clock insertion delay and skew, tenth pass (``func``)
    :header-rows: 1
 
    * - clock
@@ -325,80 +327,80 @@ derates, from the sign-off run's arrival at each register's clock pin (midway be
      - skew
    * - ``clk``
      - SS
-     - 11,891
-     - 287.7 ps
-     - 316.3 ps
-     - 381.1 ps
-     - 93.4 ps
+     - 11,895
+     - 288.6 ps
+     - 316.9 ps
+     - 344.1 ps
+     - 55.4 ps
    * - ``clk``
      - TT
-     - 11,891
-     - 221.5 ps
-     - 247.1 ps
-     - 303.9 ps
-     - 82.3 ps
+     - 11,895
+     - 222.4 ps
+     - 245.1 ps
+     - 264.5 ps
+     - 42.1 ps
    * - ``clk``
      - FF
-     - 11,891
-     - 184.6 ps
-     - 208.7 ps
-     - 261.9 ps
-     - 77.3 ps
+     - 11,895
+     - 184.3 ps
+     - 204.0 ps
+     - 219.8 ps
+     - 35.5 ps
    * - ``reg_clk``
      - SS
      - 143
-     - 339.3 ps
-     - 341.7 ps
-     - 362.6 ps
-     - 23.3 ps
+     - 311.9 ps
+     - 315.1 ps
+     - 333.6 ps
+     - 21.7 ps
    * - ``reg_clk``
      - TT
      - 143
-     - 259.0 ps
-     - 261.7 ps
-     - 276.8 ps
-     - 17.8 ps
+     - 236.8 ps
+     - 240.0 ps
+     - 252.7 ps
+     - 15.9 ps
    * - ``reg_clk``
      - FF
      - 143
-     - 214.3 ps
-     - 217.2 ps
-     - 229.8 ps
-     - 15.5 ps
+     - 194.1 ps
+     - 197.4 ps
+     - 208.0 ps
+     - 13.9 ps
 
-The latest ``clk`` register is ``u_mem_issue/g_channel[2].first[86]``, a memory-channel port register, and the latest
-``reg_clk`` element is the scan lockup latch ``scan_lockup_0``. The mean arrivals are the sign-off figures
-``clock_arrival_clk_func_*`` and ``clock_arrival_reg_clk_func_*``.
+The latest ``clk`` register is ``u_resp/bank_grant[97]`` at SS and the register-file port register
+``u_rob/rf_wr_data[346]`` at TT and FF, and the latest ``reg_clk`` element is the scan lockup latch ``scan_lockup_0``.
+The mean arrivals are the sign-off figures ``clock_arrival_clk_func_*`` and ``clock_arrival_reg_clk_func_*``.
 
 Every port budget counts from the mean arrival of the port's clock at the block's registers, and the neighbours'
 budgets are taken to count from the same mean at their own registers. The chip's clock tree must therefore bring
-``clk`` to the block's pin one mean insertion delay (316.3 ps at SS, 247.1 ps at TT, 208.7 ps at FF) ahead of the
+``clk`` to the block's pin one mean insertion delay (316.9 ps at SS, 245.1 ps at TT, 204.0 ps at FF) ahead of the
 clock at the registers of the LSU, the mesh stop and the AXI master, and balance to that mean rather than to the
 earliest or latest register. Any skew between the block's mean and a neighbour's registers comes out of that
 neighbour's share of the cycle. The Liberty views carry the insertion delay of the block's tree as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of the ``clk`` pin, without derates, for a chip tree builder that
 takes macro insertion delay from Liberty.
 
-.. list-table:: Insertion delay in the Liberty views (rising edge), sixth pass
+.. list-table:: Insertion delay in the Liberty views (rising edge), tenth pass
    :header-rows: 1
 
    * - view
      - ``min_clock_tree_path``
      - ``max_clock_tree_path``
    * - ``vbe_slow.lib``
-     - 247.6 ps
-     - 355.7 ps
+     - 258.4 ps
+     - 329.2 ps
    * - ``vbe_typical.lib``
-     - 197.0 ps
-     - 290.9 ps
+     - 203.0 ps
+     - 256.9 ps
    * - ``vbe_fast.lib``
-     - 167.8 ps
-     - 254.8 ps
+     - 170.9 ps
+     - 216.0 ps
 
-``reg_clk`` rises with every second rising edge of ``clk`` and reaches its registers 25.4 ps after the mean ``clk``
-arrival at SS (14.6 ps at TT, 8.5 ps at FF). It is not a chip clock, and the chip times the AXI4-Lite ports against
+``reg_clk`` rises with every second rising edge of ``clk`` and reaches its registers 1.8 ps before the mean ``clk``
+arrival at SS (5.1 ps at TT, 6.6 ps at FF). It is not a chip clock, and the chip times the AXI4-Lite ports against
 ``clk``, as the next section says. Their budgets count from the mean arrival of ``reg_clk``, so a master balanced to
-the mean of ``clk`` has that much less than its 846 ps on paths from the block and as much more on paths to it.
+the mean of ``clk`` has that much more than its 846 ps on paths from the block and as much less on paths to it.
 
 The ``cfg_phase`` output
 ------------------------
@@ -528,7 +530,7 @@ The block has eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``, shifted
 ``scan_en`` high. In functional operation ``scan_en`` must be low. Every register is in a chain, and every stage
 inverts, since the kit's scan flop has only an inverted output.
 
-.. list-table:: Scan chains, sixth pass
+.. list-table:: Scan chains, tenth pass
    :header-rows: 1
 
    * - chain
@@ -538,9 +540,13 @@ inverts, since the kit's scan flop has only an inverted output.
    * - 0
      - ``scan_in[0]`` to ``scan_out[0]``
      - 1,505
-     - the 142 ``reg_clk`` flops at its head, then the lockup latch ``scan_lockup_0`` (``DLLx1`` on ``reg_clk``),
-       then ``clk`` flops
-   * - 1 to 7
+     - the 142 ``reg_clk`` flops at its head, then the lockup latch ``scan_lockup_0`` (``DLLx2`` on ``reg_clk``),
+       then 1,363 ``clk`` flops
+   * - 1 to 4
+     - ``scan_in[k]`` to ``scan_out[k]``
+     - 1,505 each
+     - ``clk`` flops
+   * - 5 to 7
      - ``scan_in[k]`` to ``scan_out[k]``
      - 1,504 each
      - ``clk`` flops
@@ -604,20 +610,22 @@ its own. The database is timed as the model is written, without the port drivers
 pins, and then with the derates and with both, as sign-off times it. The check fails on any difference over 10 ps
 between the view and the first of these. Measured alike, the two differ only by the interpolation of the load tables
 and the model's simplified output load, and 10 ps, about a third of the setup uncertainty, is as much of that as the
-chip can absorb. A port driver counted into the arcs shifts them by 16 to 34 ps at SS, a missing arc fails the check
+chip can absorb. A port driver counted into the arcs shifts them by up to 20.6 ps at SS, a missing arc fails the check
 outright, and a view of another corner or database differs by more. The bad case
 ``tests/cases/view_timing_port_driver.tcl`` writes the slow view with the port drivers kept, and the check must then
 fail on the setup and hold arcs (``make check-view-timing VIEW_TIMING_CASE=tests/cases/view_timing_port_driver.tcl
-VIEW_TIMING_CORNERS=slow CHECK_DIR=build/checks/cases/view_timing_port_driver``). On the sixth pass it did, with all 40
-input arcs over 10 ps.
+VIEW_TIMING_CORNERS=slow CHECK_DIR=build/checks/cases/view_timing_port_driver``). On the tenth pass it did, with 32 of
+the 40 input arcs over 10 ps. The other eight, those of ``mem_rsp_valid[2]`` and ``vc_evict_valid``, moved by 2.6 to
+8.9 ps, so the check finds a port driver on most inputs but not on every one.
 
-The check fails on the sixth pass's views, built with ``VIEWS_FROM`` set to the sixth pass's build folder. It
-compared 3,054 arcs at each corner: the clock-to-output arcs of all 1,507 outputs and the setup and hold arcs of ten
-inputs. The setup and hold arcs agree with the database to within 0.05 ps at every corner, the AXI4-Lite ports'
-included, so no port driver is counted into them. The clock-to-output arcs are within the tolerance on the north edge
-and at the west edge's 2 fF but for 23 register-file outputs at SS, and far outside it on the east edge at 6 fF:
+The check fails on the tenth pass's views, which ``make signoff`` built. It compared 3,054 arcs at each corner: the
+clock-to-output arcs of all 1,507 outputs and the setup and hold arcs of ten inputs. The setup and hold arcs agree with
+the database to within 0.05 ps at every corner, the AXI4-Lite ports' included, so no port driver is counted into them.
+The clock-to-output arcs are within the tolerance on the north edge. At the west edge's 2 fF they are within it but
+for 67 arcs at SS (66 of the register file on 39 outputs, and one of ``lsu_done_tag[0]``) and 19 register-file arcs at
+TT, and they are far outside it on the east edge at 6 fF:
 
-.. list-table:: Clock-to-output arcs of the views less the database, sixth pass (arcs over 10 ps in parentheses)
+.. list-table:: Clock-to-output arcs of the views less the database, tenth pass (arcs over 10 ps in parentheses)
    :header-rows: 1
 
    * - outputs
@@ -627,47 +635,48 @@ and at the west edge's 2 fF but for 23 register-file outputs at SS, and far outs
      - FF
    * - west, LSU
      - 18
-     - -9.5 to +5.0 ps
-     - -6.2 to +3.3 ps
-     - -4.4 to +2.3 ps
+     - -11.1 to +5.1 ps (1)
+     - -7.3 to +3.3 ps
+     - -5.2 to +2.4 ps
    * - west, register file
      - 1,064
-     - -15.0 to +6.2 ps (23)
-     - -9.8 to +4.1 ps
-     - -7.0 to +3.0 ps
+     - -21.6 to +5.9 ps (66)
+     - -14.1 to +3.9 ps (19)
+     - -9.9 to +2.9 ps
    * - east, memory
      - 1,032
-     - -72.1 to +17.2 ps (566)
-     - -46.8 to +11.1 ps (203)
-     - -32.7 to +7.8 ps (60)
+     - -55.8 to +16.9 ps (550)
+     - -36.2 to +10.9 ps (189)
+     - -25.4 to +7.7 ps (61)
    * - east, cache
      - 800
-     - -67.0 to +18.1 ps (733)
-     - -43.6 to +11.7 ps (416)
-     - -30.6 to +8.5 ps (35)
+     - -76.5 to +17.8 ps (725)
+     - -49.8 to +11.6 ps (342)
+     - -34.9 to +8.4 ps (23)
    * - north, AXI4-Lite
      - 82
-     - +5.6 to +8.4 ps
-     - +3.9 to +5.4 ps
-     - +2.9 to +3.9 ps
+     - +6.2 to +8.4 ps
+     - +4.3 to +5.4 ps
+     - +3.2 to +3.9 ps
    * - north, ``cfg_phase``
      - 2
-     - +7.4 to +8.3 ps
-     - +5.1 to +5.4 ps
+     - +7.4 to +8.4 ps
+     - +5.2 to +5.5 ps
      - +3.8 to +3.9 ps
    * - north, ``scan_out``
      - 16
-     - +7.0 to +9.0 ps
-     - +4.9 to +5.8 ps
-     - +3.6 to +4.1 ps
+     - +6.7 to +8.8 ps
+     - +4.7 to +5.7 ps
+     - +3.5 to +4.0 ps
 
 The model's load table for an output takes the driver's whole load to be the chip's, so it is wrong where an output
-buffer drives a long wire to its pin. ``mem_req_addr[34]`` is the worst: its ``BUFx2`` drives 40.2 fF, the 6 fF load
-and about 34 fF of wire, and the output arrives 559.5 ps after the clock edge at SS against the view's 487.5 ps. Until
-the views are corrected, the chip times the east-edge outputs from the block's netlist and SPEF, not from the views.
+buffer drives a long wire to its pin. ``vc_inv_line[4]`` is the worst: its ``BUFx2`` (``output3269``) drives about
+42 fF, the 6 fF load and 36.1 fF of wire in the SPEF, and the output arrives 643.5 ps after the clock edge at SS
+against the view's 567.0 ps. Until the views are corrected, the chip times the east-edge outputs and the register-file
+outputs on the west edge from the block's netlist and SPEF, not from the views.
 
-The views also carry none of the 5% derates. Timed with them, the database's arcs are 18.3 to 35.0 ps larger at SS,
-14.3 to 26.3 ps at TT and 11.8 to 22.4 ps at FF, on every kind of arc. The chip covers this by timing the block flat,
+The views also carry none of the 5% derates. Timed with them, the database's arcs are 18.2 to 35.1 ps larger at SS,
+14.5 to 27.2 ps at TT and 11.8 to 22.8 ps at FF, on every kind of arc. The chip covers this by timing the block flat,
 which is the sign-off timing of the block, or by a margin of that size on the views' arcs.
 
 Technology set-up
@@ -690,75 +699,46 @@ cells or tightens values. The views carry it in ``setup/`` exactly as the run re
    * - ``rc.tcl``
      - resistance and capacitance per layer for placement and global-route estimates
    * - ``margins.tcl``
-     - the setup margin of each stage: 50 ps at placement, 30 ps at the clock tree, 15 ps at global routing
+     - the setup margin of each stage: 92 ps at placement, 21 ps at the clock tree, 12 ps at global routing
    * - ``rc_correlation.log``, ``stage_margins.log``
      - this run's correlation of the RC table with extraction and its stage-margin check
 
 A next block takes the five set-up files unchanged and edits none of them. A flow that regenerates the set-up from
 the installed kit, as ``make tech`` does here, compares its files with the handed ones before it builds, and a
 difference means that its kit is not the one this block was built with, so the handed files are the ones to use.
-``make tech`` at commit 6133f89 on this machine gave files identical to those of the sixth pass. The two logs show that
-the RC table and the stage margins do not yet meet their targets on this block (see the open items), so a next block
-inherits those misses with the set-up.
+The tenth pass's files hold no such comparison. The last one, ``make tech`` at commit 6133f89 on this machine, matched
+the sixth pass's set-up, whose stage margins have since been refit. The tenth pass's stage-margin check passes, since
+all 27,890 endpoints meet the global-route margin of 12 ps and keep non-negative setup slack after extraction, the
+least being 9.0 ps. The correlation log shows that the RC table does not yet meet its target on this
+block (see the open items), so a next block inherits that miss with the set-up.
 
 Open items
 ----------
 
-The block is not signed off. These items are open after the sixth pass, each with its figure. Those with a key are
-listed in ``signoff/pending``, and the last four were found in preparing this hand-off.
+The block is not signed off from an empty build folder. The tenth pass failed sign-off's routing, LVS and parasitics
+checks on two nets, ``net959`` and ``u_mem_issue/_2893_``, whose wires the route ECO left on pins B and C of
+``u_mem_issue/_4512_`` after swapping them. With the fix of commit 1776b2d, the route ECO, final stage and sign-off run
+again from the tenth pass's detailed route gave SIGNOFF PASS (run record 19), with setup at SS of 10.4 ps and hold at
+FF of 5.8 ps, but the views on this page are the tenth pass's. These items stay open, each in ``signoff/pending``.
 
-.. list-table:: Open items, sixth pass
+.. list-table:: Open items, tenth pass
    :header-rows: 1
 
    * - item
      - figure
      - key
-   * - setup in ``func`` at SS
-     - -53.9 ps on 64 of 25,830 endpoints, ``u_store_check/g_bank[1].compare_forward`` to
-       ``u_store_check/buffer_count[1]``
-     - ``vbe:slack``
-   * - hold in ``shift``
-     - -13.6, -13.5 and -16.4 ps at SS, TT and FF on 24, 59 and 63 endpoints, from the port ``cfg_arvalid`` to
-       ``u_regs/read_address_held``
-     - ``vbe:slack``
-   * - slew
-     - 6, 5 and 53 pins over the library's 320 ps at SS, TT and FF, worst 333.7 ps at SS
-     - ``vbe:electrical``
-   * - clock-pin slew at TT
-     - 174.0 ps against 60 ps, 193 of 12,034 pins
-     - ``vbe:clocks``
-   * - port-register skew
-     - 64.8 ps from the mean at SS against 47 ps (11 of 3,921 port registers), 56.8 ps at TT, 53.2 ps at FF
-     - ``vbe:clocks``
-   * - recorded sign-off run
-     - ``runs/signoff.csv`` not yet written
-     - ``vbe:record``
-   * - RC correlation
-     - 31.4% (M3) to 47.5% (M5) of the routed nets over 20 um within 12% of extraction, against 90%
-     - ``rc_correlation``
-   * - stage margins
-     - 39 of the 27,071 endpoints that meet the global-route margin fail after extraction, worst -24.8 ps
-     - ``stage_margins``
-   * - placed cells
-     - 79,189 placed cells in the final database (86,967 instances at global route with taps and macros), against
-       about 50,000
-     - ``placed_cells``
-   * - locked cell figure
-     - ``cells`` = 100,000 in the locked limits is a ceiling at twice the estimate
-     - ``planned_cells_limit``
    * - ``make signoff`` in one piece
-     - not yet run from an empty build folder (about 7.5 hours)
+     - the run at commit d392a17 took 3 hours 10 minutes from an empty build folder and failed on the open nets;
+       no run from an empty build folder has the fix yet
      - ``full_pass``
+   * - RC correlation
+     - 25.2% (M2), 51.5% (M3), 50.7% (M4), 60.9% (M5), 42.8% (M6) and 41.3% (M7) of the routed nets over 20 um within
+       12% of extraction in both capacitance and resistance, against 90%
+     - ``rc_correlation``
    * - IR drop share
-     - 2.89% (``VDD``) and 2.84% (``VSS``) of the 3% used by the block, against its share of 1%
-     -
-   * - outline
-     - die 39,707 um2 against the goal of at most 39,460 um2
-     -
+     - 12.6 mV (1.81%) of static drop in the block, against its share of 1%
+     - ``ir_share``
    * - Liberty clock-to-output arcs
-     - up to -72.1 ps at SS on the east-edge outputs (``mem_req_addr[34]``), 2,036 of 9,162 arcs over 10 ps at
-       the three corners (``make check-view-timing``)
-     -
-   * - Liberty without derates
-     - the 5% derates add 18.3 to 35.0 ps to the database's arcs at SS that the views leave out
-     -
+     - 1,976 of 9,162 arcs over 10 ps at the three corners, largest -76.5 ps at SS on ``vc_inv_line[4]`` (``make
+       check-view-timing``)
+     - ``view_timing``
