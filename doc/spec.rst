@@ -658,11 +658,11 @@ every port register close to that mean, so the edge registers stay on a balanced
 Sizes and margins
 -----------------
 
-**Cell budget.** The architecture's estimate was about 43,500 logic cells and 6,500 buffers, 50,000 placed cells,
-the size that the requirement gives. The measured count is well above it. The table gives the synthesised cells of
-each unit at the first synthesis at depth 8 (run record 01) and in the sixth pass (``make signoff`` at commit 7eb8ef7,
-its synthesis report ``synth_stat.txt``). The counts of the reorder buffer and the store check include their 8 and 4
-macros and the wrappers' tie cells.
+**Cell budget.** The architecture's estimate was about 43,500 logic cells and 6,500 buffers, 50,000 placed cells, the
+size that the requirement gives. The measured count is well above it. The table gives the synthesised cells of each
+unit at the first synthesis at depth 8 (run record 01) and in the tenth pass (``make signoff`` from an empty build
+folder at commit d392a17, its synthesis report ``synth_stat.txt``, run record 19). The counts of the reorder buffer
+and the store check include their 8 and 4 macros and the wrappers' tie cells.
 
 .. list-table:: Cells by unit
    :header-rows: 1
@@ -670,11 +670,11 @@ macros and the wrappers' tie cells.
    * - unit
      - estimate
      - first synthesis, depth 8
-     - sixth pass
+     - tenth pass
    * - ``vbe_store_check``
      - 5,000
      - 15,894
-     - 17,115
+     - 17,336
    * - ``vbe_resp``
      - 6,500
      - 14,436
@@ -706,7 +706,7 @@ macros and the wrappers' tie cells.
    * - ``vbe_regs``
      - 2,500
      - 1,657
-     - 1,744
+     - 1,903
    * - wrappers, synchronisers, write drain and top level
      - 500
      - 26
@@ -714,18 +714,18 @@ macros and the wrappers' tie cells.
    * - synthesised, macros included
      - 43,500
      - 66,888
-     - 68,148
+     - 68,528
    * - buffers, hold cells and repair added by the flow
      - 6,500
      -
-     - 11,053
+     - 12,308
    * - placed standard cells
      - 50,000
      -
-     - 79,189
+     - 80,824
 
-The placed count of the sixth pass is that of its final database, which also holds 7,921 tap cells and the 12
-macros. It is 58% above the requirement's estimate of about 50,000 placed cells. Every unit but the register block and
+The placed count of the tenth pass is that of its final database, which also holds the tap cells and the 12 macros.
+It is 62% above the requirement's estimate of about 50,000 placed cells. Every unit but the register block and
 the merge table is above its estimate:
 
 * the response unit writes up to sixteen elements a cycle into eight banks through a 16-source multiplexer in front
@@ -737,7 +737,7 @@ the merge table is above its estimate:
 * the classifier holds a two-entry queue of 256-bit store beats for the cache path, and the issue unit a two-entry
   queue of 127-bit requests on each channel;
 * the address generator keeps four 47-bit element addresses and their steps, behind an 88-flop instruction register;
-* the flow adds 11,053 cells against the 6,500 buffers of the estimate, 2,199 of them hold cells by global routing.
+* the flow adds 12,308 cells against the 6,500 buffers of the estimate.
 
 The merge table is at the bottom of its range (``MERGE_DEPTH`` 8) and is the only unit whose size the depth sets, so
 no allowed depth brings the block near 50,000. The ``cells`` figure of 100,000 in the locked limits is a ceiling for

@@ -52,7 +52,7 @@ clean clone of commit d392a17 with an empty HOME, on three cores beside pass 10 
 | `stride_load_cycles`, `request_latency`, `return_latency` | at most 64, 7, 7 | 64, 6, 6 | pass 10 | met |
 | store rate at the review's strides | four elements a cycle | 4.00 at all five | pass 10 | met |
 | coverage (lines, branches), mutants | 90%; 85% of all, 70% of control | 99.8%, 99.2%; 100%, 100% | pass 10 | met |
-| placed cells | about 50,000 planned | 80,824 placed, 68,511 synthesised; above the estimate for the reasons by unit in the Specification, Cell budget | pass 10 | measured |
+| placed cells | about 50,000 planned | 80,824 placed, 68,528 synthesised; above the estimate for the reasons by unit in the Specification, Cell budget | pass 10 | measured |
 | utilisation | 53% within a point | 53.09% | pass 10 | met |
 | detailed routing | no violation | 0, 888.3 mm, 54 minutes at 12 threads | pass 10 | met |
 | route ECO | route under 20 minutes, setup after it within 5 ps of the figure before it | 34.3 minutes and -1.5 ps; 14.8 minutes and -0.1 ps with the fix | pass 10, pass 10 ECO | met with the fix, not yet from an empty build folder |
