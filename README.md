@@ -35,7 +35,8 @@ applicable in a checkout without the specification lock beside it; `signoff lock
 "pass 10" is the tenth pass, `make signoff` from an empty build folder at commit d392a17 (run record 19), from which
 `runs/signoff.csv` was recorded. "pass 10 ECO" is the route ECO, final stage and sign-off run again with the fix of
 commit 1776b2d on a copy of pass 10's build folder, at commit 34925df (run record 19). "CI" is `bash .ci/run` on a
-clean clone of commit d392a17 with an empty HOME, on three cores beside pass 10 ("4 passed, 0 failed", 813 s).
+clean clone with an empty HOME: of commit d392a17 on three cores beside pass 10 ("4 passed, 0 failed", 813 s), and of
+commit 75be3f7 alone on the machine ("4 passed, 0 failed", 546 s).
 
 | target | limit | result | run | state |
 |---|---|---|---|---|
@@ -62,7 +63,7 @@ clean clone of commit d392a17 with an empty HOME, on three cores beside pass 10 
 | Liberty views against the database | 10 ps | 1,976 clock-to-output arcs over, worst -76.5 ps at SS (`vc_inv_line[4]`) | pass 10 | open |
 | Vt mix | SLVT at most 32% | 1.39% of 80,824 cells | pass 10 | met |
 | four-state reset simulation, scan shift simulation | no unknown control output; every chain | passed; 8 chains of 1,504 to 1,505 flops | pass 10 | met |
-| CI time | about 20 minutes | 13 minutes 33 seconds on three cores beside a flow run | CI | met |
+| CI time | about 20 minutes | 9 minutes 6 seconds alone at 75be3f7; 13 minutes 33 seconds at d392a17 on three cores beside a flow run | CI | met |
 | `make signoff` from an empty build folder | one run within 5.5 hours | 3 hours 10 minutes, but not signed off | pass 10 | open (`full_pass`) |
 
 ## Closed and open
@@ -75,8 +76,9 @@ database from an empty build folder.
 
 Open, each in `signoff/pending` with its figure and cause: a `make signoff` from an empty build folder with the route
 ECO's fix (`full_pass`), RC correlation after two of three attempts (`rc_correlation`), the block's IR-drop share
-(`ir_share`), and the Liberty views' clock-to-output arcs (`view_timing`). Release 1.0 waits for the first of these.
-On this machine a detailed route takes about 55 minutes at 12 threads and up to 35 GB, so one runs at a time.
+(`ir_share`), and the Liberty views' clock-to-output arcs (`view_timing`). Release 1.0 waits for all four, since a
+release run admits nothing open. On this machine a detailed route takes about 55 minutes at 12 threads and up to 35
+GB, so one runs at a time.
 
 ## Using it
 
