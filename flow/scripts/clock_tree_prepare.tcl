@@ -1,6 +1,7 @@
-# The tree builder gives macros a tree of their own, whose arrivals miss the registers around them and multiply the
-# hold buffers on the macro inputs. Each macro clock pin is taken off its net here, and clock_tree_repair.tcl hangs it
-# on the leaf of the register tree nearest to it once the tree is built.
+# macro clock pins off their nets
+# Each macro clock pin is taken off its net before the tree is built, and clock_tree_repair.tcl hangs it on the
+# nearest leaf of the register tree afterwards. A tree of the macros' own misses the registers around them and
+# multiplies the hold buffers on the macro inputs.
 set ::macro_clock_pins {}
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -9,7 +10,7 @@ foreach inst [$block getInsts] {
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
     if {![llength [get_property $pin clocks]]} continue
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-    # The net is found again after the tree by its driver: the tree builder splits and renames the clock nets.
+    # The net is recorded by its driver, because the tree builder splits and renames the clock nets.
     set net [$iterm getNet]
     set source [$net get1stBTerm]
     if {$source ne "NULL"} {
@@ -29,13 +30,10 @@ if {[llength $::macro_clock_pins] != 20} {
 utl::info FLW 941 "[llength $::macro_clock_pins] macro clock pins taken off their nets for the tree"
 
 # clock gates split by location
-# A gate whose registers hang under a tree of their own sees the clock 90 to 130 ps before them, and its enable
-# loses that much against the registers that launch it. Each synthesised gate is therefore cloned until no copy
-# drives more than CLOCK_GATE_MAX_FLOPS registers and no copy's registers span more than CLOCK_GATE_MAX_SPAN um in
-# width plus height, the registers of each copy taken from one half of a recursive split by location, and the copy is
-# placed at their centre. Only the clock root and the divider's gated clock get a tree, so that each copy drives its
-# registers directly. Without the span bound the sixth pass had copies whose 16 registers spread over 60 by 57 um,
-# with 174 ps of clock slew at TT.
+# Each synthesised gate is cloned until no copy drives more than CLOCK_GATE_MAX_FLOPS registers or spans more than
+# CLOCK_GATE_MAX_SPAN um in width plus height, and each copy is placed at the centre of its registers. A gate with a
+# tree of its own below it sees the clock 90 to 130 ps before its registers, and its enable loses that much.
+# Without the span bound, copies of 16 registers spread over 60 by 57 um and had 174 ps of clock slew at TT.
 proc split_by_location {loads count} {
   set xs {}
   set ys {}
@@ -116,6 +114,7 @@ foreach gate $gates {
 global_connect
 utl::info FLW 947 "[llength $gates] clock gates, $clones copies added, at most $limit registers a gate: $sizes"
 
+# Only clk and the divider's gated clock get a tree, so that each gate copy drives its registers directly.
 set divider_net [[[$block findInst $divider_gate] findITerm GCLK] getNet]
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {clk [$divider_net getName]}"
 utl::info FLW 948 "trees only on clk and [$divider_net getName]"

@@ -2,8 +2,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Each clock net below a net, through buffers and inverters, as {net leaf}: leaf is 1 when the net drives anything
-# else. Buffers outside the clock-cell list count too: the tree builder's repair of long wires takes them.
+# clock nets below a net, each as {net leaf}
+# A net is a leaf when it drives any cell other than a buffer or inverter. Buffers outside the clock-cell list are
+# followed too, because the tree builder's repair of long wires uses them.
 proc clock_nets {start} {
   set found {}
   set nets [list $start]
@@ -28,10 +29,9 @@ proc clock_nets {start} {
 }
 
 # divider gate's clock input
-# The tree builder's latency balancer finds no path to the registers behind the divider's gate (CTS-0179), takes
-# their latency as nothing and pads the gate's clock input with a chain of delay buffers worth the whole tree (17
-# buffers, about 430 ps at the slow corner), so reg_clk arrived that much after clk. The chain is taken out, which
-# leaves the register domain's branch as long as any other gated branch.
+# The delay buffers on the divider gate's clock input are removed. The tree builder's latency balancer finds no path
+# to the registers behind the gate (CTS-0179) and pads the input with about 430 ps of buffers, which made reg_clk
+# arrive that much after clk.
 set gate_clock [[$block findInst u_clock_divider/u_clock_gate/u_cell] findITerm CLK]
 set removed 0
 while 1 {
@@ -58,8 +58,8 @@ set tree {}
 foreach root $roots { lappend tree {*}[clock_nets $root] }
 
 # tree cells in the main flavour
-# The repair of long clock wires may pick a fast-flavour buffer. Its main-flavour twin has the same footprint and
-# keeps the tree alike at every corner, as the technology set-up intends for every clock cell.
+# Fast-flavour buffers picked by the repair of long clock wires are swapped for their main-flavour twins, which have
+# the same footprint, so that the tree behaves alike at every corner.
 set swapped 0
 foreach entry $tree {
   set driver [[lindex $entry 0] getFirstOutput]
@@ -73,11 +73,10 @@ foreach entry $tree {
 utl::info FLW 945 "$swapped fast-flavour clock buffers moved to the main flavour"
 
 # trunk split
-# The tree builder ends its H-tree once a branch holds 15 sinks or fewer, so each last trunk net of the seventh pass
-# reached 8 to 21 leaf buffers over up to 133 um. At global route such a net delayed its far leaves up to 60 ps more
-# than the placement estimate that the balancing and the hold repair had used. Every trunk net with CLOCK_TRUNK_LOADS
-# buffers or more gets a clock buffer for each group of up to four of its loads, grouped by halving along the longer
-# side, at the group's centre. Each branch below such a net gains one buffer, so the split keeps the branches alike.
+# Every trunk net with CLOCK_TRUNK_LOADS buffers or more gets a clock buffer for each group of up to four loads, at
+# the group's centre, and every branch below it gains one buffer. The tree builder stops its H-tree at 15 sinks, so a
+# last trunk net reached up to 21 leaf buffers over 133 um and delayed its far leaves up to 60 ps more at global
+# route than the estimate that balancing and hold repair used.
 proc load_groups {loads} {
   if {[llength $loads] <= 4} { return [list $loads] }
   set xs {}
@@ -135,10 +134,9 @@ global_connect
 utl::info FLW 955 "$split_nets clock trunk nets split with $split_buffers buffers"
 
 # macro clock pins onto the register tree
-# Each macro gets a buffer of its own beside the leaf buffer of registers, below the net it was taken from, that stands
-# nearest to it, so that it sees the clock one buffer below the same branch. Hung on the leaf net itself, a reorder
-# bank's two clock pins of 25 fF each, two banks to a leaf, drove that leaf's registers to 145 ps of slew at TT in the
-# sixth pass.
+# Each macro gets a clock buffer of its own, driven by the same net as the nearest leaf buffer of registers, so that
+# it sees the clock one buffer below the same branch. Hung on the leaf net itself, the clock pins of two reorder banks,
+# 25 fF each, drove that leaf's registers to 145 ps of slew at TT.
 set macro_buffer [lindex $clock_buffers end]
 set macro_pins {}
 foreach entry $::macro_clock_pins {
@@ -198,12 +196,11 @@ dict for {inst_name entries} $macro_pins {
 }
 global_connect
 
-# divider gate on the level of the tree that balances reg_clk with clk
-# The tree builder hangs the divider's gate on a leaf and builds the register domain's tree below it, so its
-# registers came about 170 ps after the core's. The gate's clock pin moves up the clk tree. The six nets whose arrival,
-# plus the delay from the gate to its registers, comes nearest the mean arrival of the clk registers are each tried
-# with the parasitics estimated again, and the one that brings the two means closest wins: a guess of the wire to the
-# gate left reg_clk 105 ps late with the set-up's clock values.
+# divider gate level
+# The tree builder hangs the divider's gate on a leaf, which put the reg_clk registers about 170 ps after the clk
+# registers, so the gate's clock pin is moved up the clk tree. The six nets whose arrival plus the delay below the gate
+# comes nearest the mean clk arrival are each tried with the parasitics estimated again, and the one that brings the
+# two means closest is kept. A choice from one estimate alone left reg_clk 105 ps late.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 proc mean_arrival {pins} {
@@ -275,12 +272,9 @@ utl::info FLW 951 [format "divider gate moved from %s to %s: clk registers %.1f 
   [mean_arrival [all_registers -clock reg_clk -edge_triggered -clock_pins]]]
 
 # leaf balancing
-# The tree builder balances its branches coarsely: in the seventh pass the branches around the macros reached their
-# registers about 40 ps after the rest, and the free registers spread over 78 ps at TT against 51 ps for the gated
-# ones. Each leaf net, a net of the tree that drives registers, clock gates or macros, is measured by the mean arrival
-# of the registers below it at SS. A leaf whose mean lies more than CLOCK_BALANCE_STEP ps before the 90th percentile
-# of all leaves, taken once before the first round, gets a clock buffer between it and its loads, at their centre, in up
-# to three rounds.
+# A leaf net whose registers' mean arrival at SS lies more than CLOCK_BALANCE_STEP ps before the 90th percentile of
+# all leaves gets a clock buffer in front of its loads, in up to three rounds. The tree builder balances coarsely and
+# left the branches around the macros about 40 ps after the rest.
 proc leaf_sinks {net} {
   set sinks {}
   foreach load [$net getITerms] {
@@ -371,23 +365,22 @@ for {set round 1} {$round <= 3} {incr round} {
 source $::env(FLOW_SCRIPTS)/scan_restitch.tcl
 
 # constraints with the built tree
-# The port budgets now count from the mean clock arrival. The delays of the placement SDC, set before the tree, go
-# first: a port keeps both when the new one has a reference pin.
+# The port delays of the placement SDC are removed first, because a port keeps both when the new delay has a
+# reference pin.
 unset_input_delay [all_inputs]
 unset_output_delay [all_outputs]
 set ::clock_tree_built 1
 source $::env(CTS_SDC_FILE)
-# Repeated from floorplan.tcl: scan_en is left free for hold repair and changes only around the 10 ns shift.
+# scan_en changes only around scan shift, whose 10 ns period gives ample setup, so its setup check is dropped here
+# as in floorplan.tcl.
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # gate enables
-# Each copy of a clock gate loads its enable net: with gates split by span, one merge-table enable drove 60 copies
-# across the core and reached them 470 ps late. The design-rule repair alone chained its buffers: in the seventh pass
-# the enable of u_mem_issue/_6854_ passed six buffers and then 67 ps of wire to its far copies, with 200 ps of slew
-# and 67.5 ps of gate setup time. Each net with ENABLE_TREE_LOADS gate enables or more now gets a tree built upwards
-# from its loads, a buffer for each group of up to four at the group's centre, before design rules are repaired with
-# the fanout bound of the floorplan.
+# A net with ENABLE_TREE_LOADS clock gate enables or more gets a buffer tree built upwards from its loads, one buffer
+# for each group of up to four at the group's centre, before the design rules are repaired. Split gates load their
+# enable nets heavily, and design-rule repair alone chained buffers, so one merge-table enable reached its 60 copies
+# 470 ps late.
 set enable_buffer [$db findMaster BUFx6f_ASAP7_75t_L]
 set enable_nets 0
 set enable_buffers 0
@@ -435,16 +428,18 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
 
-# setup and hold repair at both corners, from the worst endpoints before it
+# worst endpoints before repair
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
+
+# setup and hold repair at both corners
 source $::env(TECH_DIR)/margins.tcl
 set ::env(SETUP_SLACK_MARGIN) $setup_margin(cts)
-# Setup repair is bounded: past a few hundred moves it spends minutes a move on the total slack and no longer moves
-# the worst endpoint, and the remaining paths are left to the next stages and to the reports.
-# The platform's *xp* pattern bars the HB delay cells. Hold repair takes them here and before global routing, since
-# HB4xp67 gives about three buffers' delay in one cell: with buffers alone, the fifth pass's 8,053 hold buffers before
-# global routing left an overflow that 30 extra router iterations did not remove.
+# Setup repair is bounded, because past a few hundred moves it spends minutes a move on the total slack without
+# improving the worst endpoint.
+# The HB delay cells, which the platform bars, are freed for hold repair. HB4xp67 gives about three buffers' delay in
+# one cell, and with buffers alone the hold buffers before global routing left an overflow that the router could not
+# remove.
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells
 repair_timing_helper -max_iterations $::env(CTS_REPAIR_ITERATIONS)
@@ -453,9 +448,9 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# trunk rule: double spacing on the clock nets that drive only buffers and inverters
-# The rule keeps the default width. Double-width trunks left about 500 RECTONLY violations, most on M4 and M5, where
-# they met vias and pins, and the detailed router barely reduced them from one iteration to the next.
+# trunk rule
+# Clock nets that drive only buffers and inverters get double spacing at the default width. Double-width trunks left
+# about 500 RECTONLY violations on M4 and M5 that the detailed router barely reduced.
 create_ndr -name clock_trunk -spacing {*2}
 set rule [$block findNonDefaultRule clock_trunk]
 set trunks 0

@@ -1,7 +1,7 @@
 # supply pins of the cells that placement added
 global_connect
 
-# The stock detailed placement step loads the platform's RC table again: restore the generated one for its reports.
+# The generated RC table is loaded again, because the stock detailed placement step reloads the platform's.
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 

@@ -1,5 +1,4 @@
-# Writes the worst setup slack of every endpoint in one scene, in ps, one "endpoint slack" line each. An endpoint
-# that several path groups reach keeps its least slack.
+# worst setup slack of each endpoint in one scene
 proc write_endpoint_slack {scene path} {
   if {$scene ni [sta::scenes]} {
     error "no scene named $scene, only [sta::scenes]"

@@ -1,9 +1,10 @@
-# Each corner reads the extracted parasitics itself: read once for all corners, fast-corner hold came out several ps
-# away from sign-off's.
+# Each corner reads the extracted parasitics on its own, because one read for all corners put fast-corner hold
+# several ps away from sign-off's.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
+# slack at both corners
 set report [open $::env(REPORTS_DIR)/6_final_timing.rpt w]
 foreach corner {slow fast} {
   puts $report [format "%-5s setup wns %8.1f tns %10.1f  hold wns %8.1f tns %10.1f" $corner \

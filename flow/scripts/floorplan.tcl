@@ -1,15 +1,15 @@
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The flow leaves scan_en free so that shift paths get hold repair. scan_en changes only around scan shift, whose 10 ns
-# period gives it ample setup, so its setup check at the functional period is dropped and its hold check kept. The
-# written SDC carries this to the later stages; a stage that reads constraints/func.sdc again must repeat it.
+# The flow leaves scan_en free so that shift paths get hold repair. Its setup check at the functional period is
+# dropped, because scan_en changes only around scan shift, whose 10 ns period gives ample setup. The written SDC
+# carries the exception to later stages, and a stage that reads constraints/func.sdc again must repeat it.
 set_false_path -setup -from [get_ports scan_en]
 
 source $::env(TECH_DIR)/margins.tcl
 set ::env(SETUP_SLACK_MARGIN) $setup_margin(place)
 
-# Data nets are bounded to 24 loads for every repair after this point. The sixth pass's worst setup paths and slews lay
-# on a store-check net of 68 loads behind one driver.
+# Data nets are bounded to 24 loads for every later repair, because the worst setup paths and slews lay on a
+# store-check net of 68 loads behind one driver.
 set_max_fanout 24 [current_design]
 
 set block [ord::get_db_block]
@@ -46,16 +46,16 @@ foreach inst [$block getInsts] {
   if {[string match SDF* [$master getName]]} { incr flops }
 }
 
-# allowances: one clock buffer for 20 registers; five hold buffers on each driven macro input (their pins need about
-# 50 ps of hold at every corner) and three for every ten flops; 8% growth from timing repair
+# allowances for clock, hold and repair buffers
+# Each driven macro input gets five hold buffers, because the macro pins need about 50 ps of hold at every corner.
 source $::env(TECH_DIR)/clock_cells.tcl
 set clock_area [expr {ceil($flops / 20.0) * [master_area [lindex $clock_buffers 2]]}]
 set hold_area [expr {(5 * $macro_inputs + 0.3 * $flops) * [master_area $::env(HOLD_BUF_CELL)]}]
 set repair_area [expr {0.08 * $cell_area}]
 
 # outline
-# The core is fixed at the figures measured at RTL freeze: cells, taps and macros of 19,997 um2 at 53% utilisation,
-# 1.5 times as tall as wide, on the site and row grid. The netlist's own estimate below is reported against it.
+# The core is fixed at the size derived from the area measured at RTL freeze, 19,997 um2 at 53% utilisation, and the
+# netlist's own estimate below is only reported against it.
 set width 158.598
 set height 237.870
 set rows [expr {round($height / 0.27)}]
@@ -63,8 +63,7 @@ set taps [expr {$rows * (6 + ceil($width / 25.0))}]
 set tap_area [master_area $::env(TAP_CELL_NAME)]
 set area [expr {$cell_area + $clock_area + $hold_area + $repair_area + $macro_area + $taps * $tap_area}]
 
-# the macro plan needs this much width: west strip, reorder columns and their channel, at least 20 um of centre,
-# tag pairs and their channel, east strip, with halos (flow/scripts/macros.tcl)
+# width that the macro plan of macros.tcl needs, halos included
 set regfile [$db findMaster fakeregfile_128x64]
 set tagbank [$db findMaster fakeram_256x128]
 set needed [expr {2 * 10.0 + 2 * [$regfile getWidth] / double($dbu) + 10.0 + 24.0 + 2 * [$tagbank getWidth] / double($dbu) + 12.0}]

@@ -9,7 +9,7 @@ close $report
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
-# endpoint slacks for the stage margin check, once its script exists
+# endpoint slack for the stage margin check, when its hook is set
 if {[info exists ::env(GLOBAL_ROUTE_SLACK_TCL)] && $::env(GLOBAL_ROUTE_SLACK_TCL) ne ""} {
   source $::env(GLOBAL_ROUTE_SLACK_TCL)
 }

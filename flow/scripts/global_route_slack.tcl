@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] endpoint_slack.tcl]
 # setup slack of every endpoint at SS, for the stage margin check
 set slack_file $::env(REPORTS_DIR)/5_global_route_slack.txt
 if {[catch {write_endpoint_slack slow $slack_file} count]} {
-  # A failure here must not stop the flow: the file then holds the error, and the stage margin check fails on it.
+  # A failure here must not stop the flow, so the file holds the error and the stage margin check fails on it.
   puts "global_route_slack.tcl: $count"
   set channel [open $slack_file w]
   puts $channel "# error: $count"
@@ -12,8 +12,9 @@ if {[catch {write_endpoint_slack slow $slack_file} count]} {
   puts "global_route_slack.tcl: setup slack of $count endpoints in $slack_file"
 }
 
-# The global-route parasitics, for the RC correlation check. The tool writes one file for each corner, with the
-# corner's name before the extension (5_global_route_slow.spef).
+# global-route parasitics for the RC correlation check
+# Old files are found by pattern, because the tool writes one file for each corner with the corner's name before the
+# extension.
 set estimate_files [glob -nocomplain $::env(RESULTS_DIR)/5_global_route*.spef]
 if {[llength $estimate_files]} {
   file delete {*}$estimate_files

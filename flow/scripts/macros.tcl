@@ -1,4 +1,4 @@
-# hooks run inside a procedure: the helpers below share these
+# Hooks run inside a procedure, so the helpers below share these as globals.
 global site step core_x core_y
 
 set block [ord::get_db_block]
@@ -9,8 +9,8 @@ set core_y [expr {[$core yMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 
-# x on the site grid; y on multiples of 2.16 um, where rows (0.27) and M4 tracks (0.048) meet, so the macros' M4 pins
-# stay on track in either orientation
+# Macros lie on the site grid in x and on multiples of 2.16 um in y, where rows (0.27 um) and M4 tracks (0.048 um)
+# meet, so that their M4 pins stay on track in either orientation.
 set site 0.054
 set step 2.16
 
@@ -81,7 +81,7 @@ place [lindex $tags 1] $tag_east_bank $north_pair R0
 place [lindex $tags 2] $tag_west_bank $south_pair MY
 place [lindex $tags 3] $tag_east_bank $south_pair R0
 
-# the centre between the groups holds the address generator and the merge table
+# room in the centre for the address generator and merge table
 set centre [expr {$tag_west_bank - $east_column - $bank_width - 2 * $halo}]
 if {$centre < 20.0} {
   utl::error FLW 921 [format "the centre between the macro groups is %.1f um wide, under 20 um" $centre]

@@ -10,14 +10,14 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# M7 takes the pitch of M8 and M9. At 21.6 um the current of the reorder banks crossed up to 10 um of M6 to reach an
-# M7 strap, and the sixth pass's drop at sign-off was 2.89% on VDD and 2.84% on VSS; the same layout with this grid
-# gives 1.91% and 2.24% in the static analysis.
+# M7 takes the pitch of M8 and M9 rather than 21.6 um, because at the wider pitch the reorder banks' current crossed
+# up to 10 um of M6 to reach an M7 strap and the drop at sign-off reached 2.89%.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 
-# Vias above M6 get explicit cut pitches: the default arrays break the V6 and V7 spacing (45 nm) and the V8 rules.
+# Vias above M6 get explicit cut pitches, because the default arrays break the V6 and V7 spacing (45 nm) and the V8
+# rules.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -25,6 +25,6 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# macros: supply pins on M4, strapped by the core grid's M5
+# macro supply pins on M4, strapped by M5
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeram_256x128} -halo {2 2 2 2}
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -1,6 +1,4 @@
-# Pins are placed after the macros, so that each group can stand beside the macro group it serves.
-
-# hooks run inside a procedure: the helpers below share these
+# Hooks run inside a procedure, so the helpers below share these as globals.
 global widths
 
 set block [ord::get_db_block]
@@ -29,8 +27,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# stretches of edge, from the north on the west and east edges and from the west on the north edge:
-# edge, layers, low end, high end, port groups
+# edge stretches, each as edge, layers, low end, high end and port groups
 set stretches [list \
   west {M4 M6} $reorder_top $core_top {lsu_req_* lsu_wdata_* lsu_done_*} \
   west {M4 M6} $core_y $reorder_top {rf_wr_*} \
@@ -40,10 +37,10 @@ set stretches [list \
     {cfg_aw* cfg_w* cfg_b* cfg_ar* {cfg_rvalid cfg_rready cfg_rdata* cfg_rresp*} cfg_phase cfg_rst_n clk rst_n por_n \
       scan_en scan_in* scan_out*}]
 
-# track grid of each pin layer across the edge, from the die origin: offset and pitch
+# offset and pitch of each pin layer's tracks from the die origin
 set tracks {M4 {0.012 0.048} M6 {0.016 0.064} M5 {0.012 0.048} M7 {0.016 0.064}}
 
-# order of the bits of a port within its group: channel, then port, then bit
+# bit order within a group by channel, port and bit
 set widths {}
 foreach bterm [$block getBTerms] {
   if {[regexp {^(.*)\[[0-9]+\]$} [$bterm getName] -> base]} { dict incr widths $base }
@@ -89,6 +86,7 @@ foreach {edge layers low high groups} $stretches {
   if {[llength $names] > [llength $free]} {
     utl::error FLW 932 "$edge edge: [llength $names] pins for [llength $free] tracks from $low to $high um"
   }
+  # west and east edges fill from the north
   if {$edge ne "north"} { set free [lreverse $free] }
 
   set spacing [expr {double([llength $free]) / [llength $names]}]

@@ -4,8 +4,8 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # parasitics of the routed wires
-# They are extracted in a session of their own (route_extract.tcl): after extract_parasitics the detailed router found
-# most existing wires broken.
+# They are extracted in a session of their own (route_extract.tcl), because after extract_parasitics in this session
+# the detailed router found most existing wires broken.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_drt.spef
 }
@@ -63,8 +63,8 @@ report_slack design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap -repair_tns 100 -verbose
 report_slack setup
 
-# Hold buffers may take setup slack down to the margin below, not to zero: the rerouted nets come out some picoseconds
-# away from the extracted figure the repair works on.
+# Hold buffers may take setup slack down to the margin below, not to zero, because the rerouted nets come out some
+# picoseconds away from the extracted figure that the repair works on.
 repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -max_buffer_percent 5 -verbose
 

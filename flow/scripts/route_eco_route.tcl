@@ -38,8 +38,8 @@ foreach corner {slow fast} {
 report_slack repaired
 
 # reroute the nets of every changed or moved cell
-# A pin swap leaves master and place as they were, and its wires then reach the other pin: the tenth pass's LVS
-# found two such opens on u_mem_issue/_4512_.
+# A cell whose pins were swapped keeps its master and place, so its connections are compared too. Its old wires reach
+# the other pin, which left two opens at LVS.
 set changed {}
 set nets [dict create]
 foreach inst [$block getInsts] {
@@ -71,10 +71,9 @@ foreach inst [$block getInsts] {
 set own [dict size $nets]
 
 # nets whose wires run over or beside a changed cell
-# The detailed router keeps every net that has wires fixed for its first three iterations, so a kept wire over a new
-# cell's pins left a violation that only the fourth iteration cleared, after three passes over the whole block. Nets
-# with a wire on M1 to M3 within 0.1 um across and 0.05 um along the rows of a changed cell are rerouted with the
-# cell's own nets. A wire seldom leaves its pins' box by more than 2 um, which bounds the search.
+# Nets with a wire on M1 to M3 within 0.1 um across and 0.05 um along the rows of a changed cell are rerouted too. The
+# detailed router keeps nets that have wires fixed for its first three iterations, so a kept wire over a new cell's
+# pins left a violation until the fourth. The search stops 2 um beyond a net's pins, which a wire seldom passes.
 set unit [$block getDbUnitsPerMicron]
 set boxes {}
 foreach inst $changed {
@@ -125,9 +124,8 @@ foreach net [$block getNets] {
   }
 }
 
-# Wires go before the global route, which then routes exactly the nets without wires and keeps every other net's
-# guides. Its incremental mode, started in a session after the changes were made, routed none of them, which left the
-# new nets without guides and the detailed route with unrouted nets.
+# The wires are removed before a full global route, which then routes exactly the nets without wires and keeps every
+# other net's guides. Its incremental mode, started after the changes, routed none of them.
 foreach net [dict values $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -144,9 +142,9 @@ if {[dict size $nets] > 0} {
   global_route -allow_congestion -verbose
 }
 
-# Rules off the kept nets for the route. A trunk rule's double spacing, read back from the database, turns the pin
-# vias that the first route placed at the default spacing beside a rail into some 700 violations across the block,
-# which the router leaves until its fourth iteration since those nets keep their wires. The rules return after it.
+# Kept nets route without their non-default rules, which return afterwards. A trunk rule's double spacing, read back
+# from the database, turns the first route's pin vias beside a rail into some 700 violations that the router leaves
+# until its fourth iteration.
 set rules {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
@@ -166,9 +164,9 @@ if {[dict size $nets] == 0} {
   puts "ECO no net to reroute"
 }
 
-# The router can stop on a pin without an access point (DRT-1231) on a net that was not touched. The nets named in
-# its message lose their wires too, and the route runs again. The error that the command returns holds only the
-# message's number, so the router's output is captured to read the pin's name from it.
+# The router can stop on a pin without an access point (DRT-1231) on an untouched net. The nets named in its message
+# lose their wires and the route runs again. The router's output is captured, because the returned error holds only
+# the message number.
 proc eco_detailed_route {} {
   detailed_route {*}$::eco_route_arguments
 }

@@ -3,18 +3,17 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_2_route_eco_func.odb
 set block [ord::get_db_block]
 
-# The shift constraints replace the functional ones for this session alone: a session holds one mode, and the port
-# budgets of shift count from the mean arrival of the clk registers, which the parasitics must be read to find.
+# The shift constraints replace the functional ones in a session of their own, and the parasitics are read first,
+# because the shift port budgets count from the mean arrival of the clk registers.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_drt.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/shift.sdc
 
-# With scan_en held at 1 the divider's gate has its test enable held, and OpenSTA then passes no clock edge through it,
-# which leaves the register block's registers untimed here while sign-off times them. scan_en is set free again: the
-# shift clock then reaches every register, and the hold checks, which do not depend on the period, cover shift and
-# capture alike.
+# scan_en is set free again, because OpenSTA passes no clock edge through a gate whose test enable is held, and the
+# register block's registers would go untimed. The hold checks do not depend on the period, so they then cover shift
+# and capture alike.
 unset_case_analysis [get_ports scan_en]
 source $::env(LAYER_PARASITICS_FILE)
 

@@ -1,8 +1,3 @@
-# Every flop becomes its scan twin here, before the floorplan, so that sizing and timing include the scan flops. The
-# flow's scan_replace fails on this kit, so the swap is done in the database. SE goes to scan_en. SI is tied to the
-# flop's own QN until the chains are stitched by location after global placement: a local net, so no tie cell or
-# high-fanout net distorts placement. The stitcher finds the flops as the instances listed in scan_swap.txt.
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -19,6 +14,8 @@ if {$scan_enable eq "NULL"} { utl::error FLW 901 "scan_en drives nothing" }
 set report [open $::env(REPORTS_DIR)/scan_swap.txt w]
 
 # flops
+# Each flop is swapped for its scan twin in the database, because the flow's scan_replace fails on this kit. SI is
+# tied to the flop's own QN until the chains are stitched, so that no tie cell or high-fanout net distorts placement.
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -39,8 +36,8 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# Synthesis can leave a clock gate whose enable it later reduced to a constant 1. Such a gate passes the clock
-# unchanged, and OpenSTA passes no edge through it, so its registers move to the gate's clock and the gate goes.
+# Clock gates whose enable synthesis reduced to a constant 1 are removed and their registers moved to the gate's
+# clock, because OpenSTA passes no edge through such a gate.
 set ungated 0
 set gates {}
 foreach inst [$block getInsts] {
@@ -69,7 +66,7 @@ foreach inst $gates {
   incr ungated
 }
 
-# clock gates
+# clock gate test enables
 set gated 0
 foreach inst [$block getInsts] {
   if {![string match ICGx* [[$inst getMaster] getName]]} continue

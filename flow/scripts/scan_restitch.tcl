@@ -2,7 +2,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains 8
 
-# the element of a chain that a net feeds, through buffers: a scan input, the lockup latch or the chain's output buffer
+# next chain element that a net feeds through buffers
 proc restitch_next {net k} {
   set found {}
   set nets [list $net]
@@ -27,7 +27,7 @@ proc restitch_next {net k} {
   return [lindex $found 0]
 }
 
-# buffers that drive nothing once the chain is stitched again go, with the nets they drive
+# removal of buffers left driving nothing
 proc restitch_sweep {block} {
   set removed 0
   set again 1
@@ -52,8 +52,8 @@ proc restitch_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Shortens an order by reversing stretches of up to 60 flops where that shortens the path without adding a change of
-# clock net. Both ends stay, and no stretch holds a synchroniser stage, whose pair must keep its order.
+# 2-opt over stretches of up to 60 flops, adding no change of clock net
+# No reversed stretch holds a synchroniser stage, because each pair must keep its order.
 proc restitch_untangle {order} {
   set xs {}
   set ys {}
@@ -104,10 +104,10 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
-# The chains were stitched by location before the tree. A scan input whose flop hangs on another clock net than the
-# flop before it needed hold buffers in seven cases of ten on the first tree, against one in a hundred on the same net,
-# so each chain is reordered to take the flops of one clock net together. A chain keeps its flops, its lockup latch
-# and the flop that feeds the latch; a synchroniser's second stage still follows its first.
+# reorder by clock net
+# Each chain is reordered to take the flops of one clock net together, because a scan input fed from another clock
+# net needed hold buffers in seven cases of ten, against one in a hundred on the same net. A chain keeps its flops,
+# its lockup latch and the flop that feeds the latch.
 set report [open $::env(REPORTS_DIR)/scan_chains_cts.txt w]
 set transitions_before 0
 set transitions_after 0
@@ -136,7 +136,7 @@ for {set k 0} {$k < $chains} {incr k} {
   puts $report "chain $k scan_in\[$k\] scan_out\[$k\] $flops"
   set net $start
   foreach section $sections index [lsearch -all $sections *] {
-    # units: a flop, or a synchroniser's two stages
+    # units of one flop or a synchroniser's two stages
     set units {}
     for {set i 0} {$i < [llength $section]} {incr i} {
       set inst [lindex $section $i]
@@ -160,8 +160,8 @@ for {set k 0} {$k < $chains} {incr k} {
       dict set centres $clock [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
         [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
     }
-    # The last part of a chain is toured from the output buffer and then reversed, so that the chain ends beside it: a
-    # last flop far from the buffer put scan_out on the critical path after the tree.
+    # The last part of a chain is toured from the output buffer and then reversed, so that the chain ends beside it.
+    # A last flop far from the buffer put scan_out on the critical path.
     set last_part [expr {$index == [llength $sections] - 1}]
     set tour {}
     set here [restitch_centre [expr {$last_part ? $out_buffer : [lindex $units 0 0]}]]

@@ -1,6 +1,3 @@
-# This runs as POST_GLOBAL_PLACE_TCL, since the placement without ports is skipped when every pin is placed and so no
-# earlier step has cell locations. Port buffering has run by then, so the scan ports get their buffers here.
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -37,8 +34,8 @@ proc scan_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Orders flops in horizontal stripes, alternating east and west, from the north or the south. The stripe height
-# sqrt(3 / density) gives the shortest expected path for flops spread evenly over the stripes.
+# serpentine order in horizontal stripes
+# The stripe height sqrt(3 / density) gives the shortest expected path for evenly spread flops.
 proc scan_serpentine {flops from} {
   if {[llength $flops] < 2} { return [lmap flop $flops { lindex $flop 0 }] }
   set xs [lmap flop $flops { lindex $flop 1 }]
@@ -59,7 +56,7 @@ proc scan_serpentine {flops from} {
   return [lmap entry [lsort -index 0 -integer [lsort -index 1 -integer $keyed]] { lindex $entry 2 }]
 }
 
-# Shortens an order by reversing stretches of up to 60 flops wherever that shortens the path (2-opt). Both ends stay.
+# 2-opt over stretches of up to 60 flops, keeping both ends
 proc scan_untangle {names location} {
   set xs [lmap name $names { lindex [dict get $location $name] 0 }]
   set ys [lmap name $names { lindex [dict get $location $name] 1 }]
@@ -95,6 +92,8 @@ proc scan_untangle {names location} {
 }
 
 # scan flops, domains and synchronisers
+# This runs as POST_GLOBAL_PLACE_TCL, because the placement without ports is skipped when every pin is placed, and so
+# no earlier step has cell locations.
 set flops {}
 set domain {}
 set location {}
@@ -126,14 +125,15 @@ foreach name $flops {
 }
 set followers [dict values $second_stage]
 
-# chain lengths: equal, the first chains one longer where the count does not divide
+# equal chain lengths, the first chains one longer where the count does not divide
 set lengths {}
 for {set k 0} {$k < $chains} {incr k} {
   lappend lengths [expr {$count / $chains + ($k < $count % $chains ? 1 : 0)}]
 }
 
-# The chains take bands of equal count from west to east. The register domain, which sits by the scan pins, goes whole
-# to the chain whose band holds its centre, and that chain takes correspondingly fewer clk flops.
+# bands of equal count from west to east
+# The register domain sits by the scan pins and goes whole to the chain whose band holds its centre, which takes
+# correspondingly fewer clk flops.
 set register_flops [lmap name $flops { expr {[dict get $domain $name] eq "reg_clk" ? $name : [continue]} }]
 set core_flops [lmap name $flops { expr {[dict get $domain $name] eq "clk" ? $name : [continue]} }]
 set by_x [lsort -integer -index 1 [lmap name $flops { list $name [lindex [dict get $location $name] 0] }]]
@@ -149,7 +149,7 @@ if {[llength $register_flops]} {
   }
 }
 
-# clk flops into bands by x; a second stage counts in its first stage's band
+# clk flops into bands by x, each second stage with its first
 set units [lsort -integer -index 1 [lmap name $core_flops {
   if {$name in $followers} continue
   list $name [lindex [dict get $location $name] 0]
@@ -175,8 +175,9 @@ for {set k 0} {$k < $chains} {incr k} {
 }
 if {$position != [llength $units]} { utl::error FLW 913 "[expr {[llength $units] - $position}] flops left over by the bands" }
 
-# order: the register domain first, then down the west half of the band and back up the east half, so that both
-# ends of every chain lie at the north edge by the scan pins; each second stage then joins its first stage
+# order within each band
+# The register domain comes first, then the chain runs down the west half of the band and back up the east half, so
+# that both ends lie at the north edge by the scan pins.
 set order {}
 for {set k 0} {$k < $chains} {incr k} {
   set band [lmap name [dict get $members $k] { list $name {*}[dict get $location $name] }]
@@ -199,7 +200,7 @@ for {set k 0} {$k < $chains} {incr k} {
   dict set order $k $chain
 }
 
-# scan enable: every scan flop and clock gate on scan_en, behind its port buffer
+# every scan flop and clock gate on scan_en, behind its port buffer
 set enable_nets {}
 set pending [list [[$block findBTerm scan_en] getNet]]
 while {[llength $pending]} {
@@ -225,7 +226,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# port buffers go in the top row under their pins
+# port buffers in the top row under their pins
+# Port buffering has already run, so the scan ports get their buffers here.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set core [$block getCoreArea]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
@@ -257,7 +259,7 @@ for {set k 0} {$k < $chains} {incr k} {
   puts $report "chain $k scan_in\[$k\] scan_out\[$k\] [llength [lsearch -all -not -exact [dict get $order $k] lockup]]"
   foreach name [dict get $order $k] {
     if {$name eq "lockup"} {
-      # negative-level latch on the launching flop's clock: it holds the data of reg_clk's last flop until clk falls
+      # negative-level latch on the launching flop's clock, holding the last reg_clk flop's data until clk falls
       set latch [odb::dbInst_create $block $latch_master "scan_lockup_$k"]
       set launch [$block findInst $previous]
       lassign [$launch getLocation] x y

@@ -2,10 +2,9 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-# The steps of Yosys's synth script are written out so that they keep don't-care values (-keepdc), among them the
-# power-up value of a flop without reset, and move no register into a memory read port (-nordff). Otherwise such
-# flops are merged when they share their inputs, replaced by the constant they are always loaded with, or copied into
-# a read port, and the RTL comparison at sign-off, which starts both designs from matching states, can partner none.
+# The steps of Yosys's synth script are written out with -keepdc and -nordff, so that flops without reset keep their
+# don't-care power-up value and stay out of memory read ports. Otherwise such flops are merged, replaced by constants
+# or copied into read ports, and the RTL comparison at sign-off can match none of them.
 proc coarse_synthesis {} {
   yosys proc
   check
@@ -59,7 +58,7 @@ dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
 
-# logic in the main flavour only: the fast flavour is left to timing repair, which keeps its share small
+# Logic is mapped to the main flavour only, so that fast-flavour cells come only from timing repair and stay few.
 log_cmd abc {*}$abc_args -dont_use *_ASAP7_75t_SL
 
 splitnets

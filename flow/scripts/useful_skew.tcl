@@ -1,5 +1,5 @@
-# Registers whose data pin a data input reaches, or that reach an output, found through the logic between. Clock
-# ports are left out, and so is scan_en, which reaches every scan input.
+# registers on port paths
+# scan_en is left out, because it reaches every scan input.
 proc port_registers {} {
   set block [ord::get_db_block]
   set registers [dict create]
@@ -56,10 +56,10 @@ proc port_registers {} {
   return $registers
 }
 
-# Setup misses after extraction are captures whose clock comes 55 to 95 ps before their launch's, in a tree of about
-# 80 ps skew. Each capture register with room on the paths it launches gets its clock later by a clock buffer put
-# between it and its leaf net, one stage a round while a capture still misses. The hold this takes from the paths
-# into it is repaired by the hold step after it.
+# useful skew on failing captures
+# Each failing capture register with room on the paths it launches gets a clock buffer between it and its leaf net,
+# one stage a round. The setup misses after extraction are captures whose clock comes 55 to 95 ps before their
+# launch's, and the hold that the delay takes is repaired by the hold step after it.
 proc delay_failing_captures {margin rounds} {
   set block [ord::get_db_block]
   source $::env(TECH_DIR)/clock_cells.tcl

@@ -1,4 +1,5 @@
-# One corner a session: with several corners loaded, every timing view got the slow corner's clock-to-output.
+# Each session loads one corner, because with several corners loaded every timing view got the slow corner's
+# clock-to-output.
 set corner $::env(VIEW_CORNER)
 foreach file $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $file
@@ -10,18 +11,17 @@ set ::clock_tree_built 1
 # timing view of the functional mode
 if {$::env(VIEW) eq "lib"} {
   unset -nocomplain ::env(SCAN_EN_FREE)
-  # The view is written without input drivers: write_timing_model counts the clock port's driver into every arc.
-  # It sets port delays aside itself, and here they are not set, since the register clock is deleted below and
-  # OpenSTA can fail after a delay with a reference pin is deleted.
+  # Input drivers are left out, because write_timing_model counts the clock port's driver into every arc. Port delays
+  # are left out too, because OpenSTA can fail once the register clock that they refer to is deleted below.
   foreach command {set_driving_cell set_input_delay set_output_delay} {
     rename $command ""
     proc $command {args} {}
   }
   source $::env(PROJECT_DIR)/constraints/func.sdc
 
-  # write_timing_model gives arcs only to clocks defined on ports, so reg_clk, generated at the divider's gate, left
-  # the AXI4-Lite ports without any. With it deleted, clk reaches those registers through the same gate with the same
-  # latency, and their ports get arcs to the rising edge of clk, which is also the rising edge of reg_clk.
+  # reg_clk is deleted, because write_timing_model gives arcs only to clocks defined on ports and left the AXI4-Lite
+  # ports without any. clk then reaches those registers through the same gate, and their arcs go to the rising edge of
+  # clk, which is also that of reg_clk.
   delete_generated_clock [get_clocks reg_clk]
   write_timing_model -library_name vbe_$corner -cell_name vbe $::env(VIEWS_DIR)/vbe_$corner.lib
 }
@@ -56,7 +56,7 @@ if {$::env(VIEW) eq "lef"} {
   }
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/vbe.lef
 
-  # pin map: edge, layer and centre of every pin, for the chip's floorplan
+  # pin map with the edge, layer and centre of every pin
   set die [$block getDieArea]
   set units [$block getDbUnitsPerMicron]
   set map [open $::env(VIEWS_DIR)/vbe_pins.csv w]
