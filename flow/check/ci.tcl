@@ -1,5 +1,3 @@
-# Each report stands between BEGIN and END lines, for flow/check/ci_report.tcl to judge.
-
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -11,8 +9,8 @@ puts "BEGIN sdc $::env(CHECK_MODE)"
 read_sdc $::env(PROJECT_DIR)/constraints/$::env(CHECK_MODE).sdc
 puts "END sdc"
 
-# In shift OpenSTA passes no clock through a clock gate whose test enable is held at 1, so every register behind a
-# gate would show as unconstrained. Sign-off times them, and the gate checks endpoints in func alone.
+# Endpoints are checked in func alone, because in shift OpenSTA passes no clock through a clock gate whose test enable
+# is held at 1, and every register behind a gate would show as unconstrained.
 if {$::env(CHECK_MODE) eq "func"} {
   puts "BEGIN check_setup"
   check_setup -verbose

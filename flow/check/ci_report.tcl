@@ -1,5 +1,3 @@
-# A report that is missing, cut short, or holds a line not known to mean a clean result fails.
-
 set log [lindex $argv 0]
 if {![file isfile $log]} {
   puts "ci_report: no log $log"
@@ -9,6 +7,7 @@ set file [open $log]
 set lines [split [read $file] \n]
 close $file
 
+# lines that mean a clean result
 set clean {
   sdc {}
   check_setup {}

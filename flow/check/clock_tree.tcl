@@ -44,9 +44,9 @@ set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / ($dbu * $dbu)}]
 puts $output [format "utilisation %.3f area %.1f core %.1f" [expr {100.0 * $area / $core_area}] $area $core_area]
 
-# Rising-edge arrival of each clock at the clock pins of its registers. reg_clk is generated from clk, so its
-# registers are also found under clk and are taken out of clk's set. The arrival is read from the path whose tag
-# names the clock's rising edge, since a pin's worst arrival can belong to another clock or edge.
+# rising-edge arrival at a register clock pin
+# The arrival is read from the path whose tag names the clock's rising edge, because a pin's worst arrival can belong
+# to another clock or edge.
 proc rising_arrival {pin clock_name} {
   set vertex [lindex [sta::Pin_vertices $pin] 0]
   set arrival ""
@@ -69,6 +69,7 @@ foreach clock_name {clk reg_clk} {
     fail "no clock $clock_name in $::env(CLOCK_TREE_SDC)"
   }
   set sinks [all_registers -clock $clock -edge_triggered -clock_pins]
+  # reg_clk registers are also found under clk, their master clock, and are taken out of its set.
   if {$clock_name eq "clk"} {
     set sinks [lmap pin $sinks { expr {$pin in $register_sinks ? [continue] : $pin} }]
   }

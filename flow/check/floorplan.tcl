@@ -35,8 +35,9 @@ set height [um [$core dy]]
 set ratio [expr {$height / $width}]
 result outline [expr {abs($ratio - 1.5) < 0.005}] [format "core %.3f x %.3f um, ratio %.4f" $width $height $ratio]
 
-# utilisation of cells, taps and macros over the core. Before the clock tree, hold repair and most timing repair it
-# sits below the 53% target by up to their allowance (about 8 points); above 56% leaves no room for them.
+# utilisation of cells, taps and macros over the core
+# The bound reaches about 8 points below the 53% target, because the clock tree, hold repair and most timing repair
+# are still to come, and above 56% leaves them no room.
 set placed 0.0
 set cells {}
 set macros {}
@@ -81,7 +82,7 @@ if {[llength $reorder] != 8 || [llength $tags] != 4} {
 }
 result macro-placement [expr {![llength $bad]}] [join $bad "; "]
 
-# macros as columns: x of the west edge -> banks, each column stacked without overlap
+# macro columns by west edge, and stacking within a column
 proc columns {insts} {
   set found {}
   foreach inst $insts { dict lappend found [[$inst getBBox] xMin] $inst }
@@ -99,7 +100,7 @@ proc stacked {insts} {
   return 1
 }
 
-# reorder banks: south-west, two columns of four, the west column mirrored so both face one channel
+# reorder banks in two south-west columns of four, the west column mirrored
 set bad {}
 set reorder_columns [columns $reorder]
 if {[dict size $reorder_columns] != 2} {
@@ -127,7 +128,7 @@ if {[dict size $reorder_columns] != 2} {
 }
 result reorder-banks [expr {![llength $bad]}] [join $bad "; "]
 
-# tag banks: east, anchored at the north edge, two stacked pairs, the west bank of each pair mirrored to face its channel
+# tag banks as two stacked pairs in the east at the north edge, the west bank of each mirrored
 set bad {}
 set tag_columns [columns $tags]
 if {[dict size $tag_columns] != 2} {
@@ -157,7 +158,7 @@ if {[dict size $tag_columns] != 2} {
 }
 result tag-banks [expr {![llength $bad]}] [join $bad "; "]
 
-# halos: no cell within 2 um of a macro
+# no cell within the 2 um macro halos
 set bad {}
 set halo [expr {round(2.0 * $dbu)}]
 foreach inst $cells {
@@ -181,7 +182,7 @@ foreach blockage [$block getBlockages] {
 }
 result channel-blockages [expr {$soft == 3}] "$soft soft blockages, not 3"
 
-# taps: every row holds one
+# a tap in every row
 set taps {}
 foreach inst $cells {
   if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} { dict lappend taps [[$inst getBBox] yMin] [[$inst getBBox] xMin] }
@@ -199,7 +200,7 @@ foreach row [$block getRows] {
 }
 result row-taps [expr {![llength $bad]}] [join [lrange $bad 0 9] "; "]
 
-# pins: edge and layer by interface, then the order of the interfaces along each edge
+# pin edge, layer and interface order
 set plan {
   west {M4 M6} {lsu_req_* lsu_wdata_* lsu_done_* rf_wr_*}
   east {M4 M6} {vc_req_* vc_wdata_* vc_done_* mem_req_* vc_fill_* vc_evict_* vc_inv_* mem_rsp_*}
@@ -263,7 +264,7 @@ foreach supply {VDD VSS} {
 result supply-pins [expr {![llength $supply_bad]}] \
   "[join [lrange $supply_bad 0 4] {; }] (VDD and VSS block pins on M9 expected)"
 
-# routing layers: the flow's settings, and no signal pin outside M2 to M7
+# routing layer settings and signal pins on M2 to M7
 set bad {}
 set settings [list [env_or_none MIN_ROUTING_LAYER] [env_or_none MAX_ROUTING_LAYER]]
 if {$settings ne {M2 M7}} { lappend bad "MIN and MAX_ROUTING_LAYER are [join $settings { and }], not M2 and M7" }
@@ -280,8 +281,7 @@ foreach bterm [$block getBTerms] {
 }
 result routing-layers [expr {![llength $bad]}] [join [lrange $bad 0 9] "; "]
 
-# scan: every flop a scan flop, its SE on scan_en, every clock gate's test enable on scan_en, through port and repair
-# buffers
+# scan flops and clock gates with SE on scan_en, through port and repair buffers
 set scan_enable {}
 set pending [list [[$block findBTerm scan_en] getNet]]
 while {[llength $pending]} {
@@ -308,7 +308,7 @@ foreach inst $cells {
 result scan-flops [expr {![llength $flop_bad]}] [join [lrange $flop_bad 0 9] "; "]
 result clock-gate-test-enable [expr {![llength $gate_bad]}] [join [lrange $gate_bad 0 9] "; "]
 
-# scan chains: traced from each scan_in through scan inputs, buffers and lockup latches to a scan_out
+# scan chains traced from each scan_in to a scan_out
 proc scan_next {net} {
   set found {}
   set seen {}

@@ -1,8 +1,7 @@
 import re
 import sys
 
-# Sign-off's clock limits on ASAP7: clock-pin slew at TT, and port registers within 5% of the period or 30 ps of
-# their clock's mean arrival, whichever is wider.
+# sign-off's clock-pin slew and port-register skew limits on ASAP7
 CLOCK_PIN_SLEW_PS = 60.0
 PORT_SKEW_SHARE = 0.05
 PORT_SKEW_FLOOR_PS = 30.0

@@ -144,7 +144,7 @@ def table_estimate(length):
     return c, r
 
 
-# A net's main layer is the layer that carries most of its routed length.
+# nets over 20 um grouped by main layer
 groups = {}
 unestimated = []
 for net, length in wires.items():
@@ -173,8 +173,7 @@ for main in sorted(groups, key=layers.index):
     within_r = sum(abs(row[2]) <= TOLERANCE for row in rows) / len(rows)
     within = sum(abs(row[1]) <= TOLERANCE and abs(row[2]) <= TOLERANCE for row in rows) / len(rows)
     median = [100 * statistics.median(row[column] for row in rows) for column in (1, 2, 3, 4)]
-    # The spread alone: the table on the routed wires, with the one capacitance scale for this layer that puts the
-    # most nets within the tolerance.
+    # best share within the tolerance under one capacitance scale for the layer
     best_share, best_scale = max((sum(abs((1 + row[3]) * scale / 100 - 1) <= TOLERANCE for row in rows) / len(rows),
                                   scale / 100) for scale in range(50, 201))
     print(f"{main}: {len(rows)} nets, {100 * within:.1f}% within 12% in both, capacitance {100 * within_c:.1f}% "

@@ -17,8 +17,7 @@ if [ $status -eq 124 ] || [ $status -eq 137 ]; then
   exit 1
 fi
 
-# A check passes only on a single PASS line of its own and a clean exit; anything else, a crash or a missing
-# verdict included, is a failure.
+# A check passes only on a single PASS line of its own and a clean exit, so a crash or a missing verdict fails.
 verdicts=$(grep -E "^(PASS|FAIL) $name:" "$log")
 count=$(printf '%s' "$verdicts" | grep -c .)
 if [ "$count" -eq 0 ]; then

@@ -3,7 +3,7 @@ proc fail {text} {
   exit 1
 }
 
-# Arcs of one Liberty view: {pin {type {rise|fall {index values}}}} for the arcs related to clk.
+# arcs of one Liberty view related to clk, as {pin {type {rise|fall {index values}}}}
 proc liberty_arcs {file} {
   if {[catch {open $file} channel]} {
     fail "cannot read the Liberty view $file"
@@ -57,7 +57,7 @@ proc arc_value {arc load} {
   return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
 
-# judge: every arc of every table within the tolerance, with the largest difference of each interface and arc kind
+# verdict over the tables, when run in plain tclsh
 if {[info commands read_db] eq ""} {
   lassign $argv tolerance
   set tables [lrange $argv 1 end]
@@ -112,7 +112,7 @@ if {[info commands read_db] eq ""} {
   exit 0
 }
 
-# session: the final database at one corner, with its parasitics and the mode's constraints
+# final database at one corner, with its parasitics and the mode's constraints
 foreach name {FINAL_DB FINAL_SPEF VIEW_SDC VIEW_LIBERTY VIEW_TABLE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
@@ -139,9 +139,8 @@ read_spef $::env(FINAL_SPEF)
 set ::clock_tree_built 1
 unset -nocomplain ::env(SCAN_EN_FREE)
 
-# The constraints' derates and port drivers are held back while they are read: the views are written without either,
-# so the database is timed first as the model is, then with the derates, and then with the drivers too, as sign-off
-# times it.
+# The constraints' derates and port drivers are held back while they are read, because the views are written without
+# either. The database is timed as the model is, then with the derates, and then with the drivers as sign-off times it.
 set held [dict create derates {} drivers {}]
 rename set_timing_derate held_set_timing_derate
 rename set_driving_cell held_set_driving_cell
@@ -176,8 +175,9 @@ proc clock_pin_arrival {side} {
   return $arrival
 }
 
-# Setup (max) or hold (min) arc of an input as the model defines it: the data delay from the pin, less the capture
-# clock's delay from the clk pin, plus the register's own setup or hold time, worst over every register it reaches.
+# setup (max) or hold (min) arc of an input, worst over the registers it reaches
+# As the model defines it, the arc is the data delay from the pin, less the capture clock's delay from the clk pin,
+# plus the register's setup or hold time.
 proc input_arc {port edge side} {
   set clock [dict get $::clock_pin [expr {$side eq "max" ? "min" : "max"}]]
   set worst ""
@@ -196,8 +196,8 @@ proc input_arc {port edge side} {
   return $worst
 }
 
-# clock-to-output arc: the latest arrival at the output from a rising edge, less the edge and the clk pin's arrival;
-# it reads the arrivals of the last full search
+# clock-to-output arc from the arrivals of the last full search
+# The arc is the latest arrival at the output from a rising edge, less the edge and the clk pin's arrival.
 proc output_arc {port edge} {
   set clock [dict get $::clock_pin max]
   set vertex [lindex [[sta::get_port_pin [get_ports $port]] vertices] 0]
@@ -232,8 +232,8 @@ proc sample_inputs {ports count} {
   return $names
 }
 
-# Every output is compared, since its arc is read from the last search at no cost, and the inputs of least setup
-# slack, two an interface, since each input needs a search of its own. The load is the constraints' external load.
+# Every output is compared, because its arc costs no search, but only the two inputs of least setup slack on each
+# interface, because each input needs a search of its own. The load is the constraints' external load.
 set axi {cfg_aw* cfg_w* cfg_b* cfg_ar* cfg_rvalid cfg_rready cfg_rdata* cfg_rresp*}
 set interfaces [list \
   west_lsu {lsu_*} 2 \

@@ -10,7 +10,7 @@ read_db $::env(VT_MIX_DB)
 set block [ord::get_db_block]
 set limit 32.0
 
-# Cells are counted as sign-off counts placed cells: fill, decap and taps are left out, and macros are not cells.
+# Cells are counted as sign-off counts placed cells, so fill, decap, taps and macros are left out.
 set counts [dict create LVT 0 SLVT 0 RVT 0 SRAM 0]
 set total 0
 set macros 0

@@ -1,7 +1,6 @@
-# Reads the stitcher's chain list and writes the chain lengths and the places of the clk synchronisers' first stages
-# for the shift testbench.
 lassign $argv report include
 
+# chain lengths and clk synchroniser first stages
 set file [open $report]
 set lengths {}
 set stages {}
@@ -29,7 +28,7 @@ close $file
 if {[llength $lengths] != 8} { error "$report lists [llength $lengths] chains, not 8" }
 if {![llength $stages]} { error "$report lists no synchroniser first stage on clk" }
 
-# functions rather than array parameters, which Icarus does not take
+# Functions stand in for array parameters, which Icarus does not take.
 proc table {out name values} {
   puts $out "function automatic int $name\(input int index\);"
   puts $out "  case (index)"

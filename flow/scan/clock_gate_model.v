@@ -1,5 +1,5 @@
-// Yosys leaves these cells out of the Liberty models, since their function is a state table. The
-// clock tree step uses the sizes below when it splits the synthesised gates.
+// The clock gates are modelled here because Yosys leaves them out of the Liberty models, their function being a
+// state table. Every size that the clock tree step uses when it splits gates is included.
 module ICGx1_ASAP7_75t_L (
   input  CLK,
   input  ENA,

@@ -13,7 +13,7 @@ module shift_tb;
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
 
-  // functional inputs stay unconnected; the checks read only the chains and the synchronisers' reset inputs
+  // Functional inputs stay unconnected, because the checks read only the chains and the synchronisers' reset inputs.
   vbe dut (
     .clk       (clk),
     .por_n     (por_n),
@@ -32,7 +32,7 @@ module shift_tb;
   bit loaded [CHAINS][LONGEST];
   bit captured [2][CHAINS][LONGEST];
 
-  // one shift cycle from a falling edge: sample scan_out, present the next scan_in bits, clock
+  // one shift cycle from a falling edge
   task automatic cycle(input logic [7:0] bits, output logic [7:0] sampled);
     sampled = scan_out;
     scan_in = bits;
@@ -65,7 +65,7 @@ module shift_tb;
     end
     @(negedge clk);
 
-    // flush: every bit leaves its chain after the chain's length, inverted when the length is odd
+    // flush, each bit out after the chain's length and inverted when the length is odd
     for (int t = 0; t < LONGEST + FLUSH_BITS; t++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         bits[chain] = pattern[chain][t];
@@ -87,7 +87,7 @@ module shift_tb;
              chain_length(1), chain_length(2), chain_length(3), chain_length(4), chain_length(5), chain_length(6),
              chain_length(7));
 
-    // capture: load, one clock with scan_en low, unload; twice, with the resets high and then low
+    // capture, with the resets high and then low
     for (int round = 0; round < 2; round++) begin
       for (int t = 0; t < LONGEST; t++) begin
         for (int chain = 0; chain < CHAINS; chain++) begin

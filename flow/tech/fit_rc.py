@@ -148,8 +148,8 @@ def routed(row, kind, factor=None):
     return sum(row["wire"][layer] * rules[layer][index] * (factor[layer] if factor else 1) for layer in layers)
 
 
-# The global route's wires are split among layers as the routed wires of the same net are: the estimate's
-# capacitance and wire resistance scale with each layer's factor in the routed share of that layer.
+# The global route's wires are taken to split among layers as the routed wires of the same net do, so the estimate's
+# capacitance and wire resistance scale with each layer's factor in that layer's routed share.
 def global_route(row, kind, factor):
     c, wire_r, via_r = row["estimate"]
     if kind == "c":
@@ -162,8 +162,9 @@ capacitance = median_factor(judged, lambda row, factor: global_route(row, "c", f
 resistance = median_factor(judged, lambda row, factor: global_route(row, "r", factor), lambda row: row["r"])
 physical = median_factor(signal, lambda row, factor: routed(row, "c", factor), lambda row: row["c"])
 
-# Placement estimates have one value per um for each kind of net and no vias. It is the mix of the layers' rule values
-# in the routed length share, with one factor fitted on the routed lengths, so vias and coupling are included.
+# Placement estimates have one value per um for each kind of net and no vias, so each kind gets the mix of the
+# layers' rule values by routed length share, with one factor fitted on the routed lengths that takes in vias and
+# coupling.
 mixes = {}
 for kind, group in (("signal", signal), ("clock", clock)):
     length = {layer: sum(row["wire"][layer] for row in group) for layer in layers}
@@ -189,7 +190,7 @@ with open(sys.argv[5], "w") as out:
         out.write(f"{kind} nets {count} capacitance {c_factor:.4f} resistance {r_factor:.4f} shares {{{shares}}}\n")
     out.write("# end\n")
 
-# report: the global-route estimate before and after, the rule values on the routed wires, coupling and via shares
+# report of the fit by layer
 print(f"{'layer':5} {'nets':>5} {'C fit':>6} {'R fit':>6} {'C routed':>8} "
       f"{'C med':>6} {'R med':>6} {'C 12%':>6} {'R 12%':>6} {'both':>6} {'refit C':>7} {'refit R':>7} {'C 12%':>6} "
       f"{'R 12%':>6} {'both':>6} {'coupl':>6} {'via R':>6}")

@@ -121,8 +121,8 @@ dict for {name cell} $cells {
   if {[dict get $cell asynchronous] && ![blocked $name]} { lappend dont_use $name }
 }
 
-# flops, latches, clock gates and ties stay in the main flavour, so the clock tree and hold
-# behave alike at every corner and the fast flavour goes only where repair picks it
+# Flops, latches, clock gates and ties stay in the main flavour, so that the clock tree and hold behave alike at every
+# corner.
 dict for {name cell} $cells {
   if {[dict get $cell vt] ne $fast_vt} continue
   if {[dict get $cell kind] ne "logic" || [string match TIE* $name]} {
@@ -168,7 +168,7 @@ foreach line [split [slurp $tech_lef] \n] {
 }
 if {[dict size $layers] != 9} { fail "expected M1 to M9 in $tech_lef, found [dict keys $layers]" }
 
-# extraction rules: one table per pattern, rows of spacing, coupling, fringe and resistance
+# extraction rule tables by pattern
 set tables {}
 set lines [split [slurp $rules] \n]
 for {set i 0} {$i < [llength $lines]} {incr i} {
@@ -187,9 +187,9 @@ proc table {key} {
   return [dict get $::tables $key]
 }
 
-# per-layer RC from the rules. Resistance is the rules' own. Capacitance is that of a wire between the layers below
-# and above, each neighbour track taken in use with the share given here, between the isolated wire and one with both
-# neighbours at minimum spacing.
+# per-layer RC from the rules
+# Capacitance lies between that of the isolated wire and that of a wire with both neighbours at minimum spacing, by the
+# share of neighbour tracks in use given for each layer.
 set track_use {M1 0.5 M2 0.9 M3 0.65 M4 0.75 M5 0.65 M6 0.55 M7 0.3 M8 0.3 M9 0.3}
 set rules_rc {}
 foreach layer [lsort [dict keys $layers]] {
@@ -247,7 +247,7 @@ foreach kind {signal} {
     [expr {$capacitance * [dict get $fit $kind capacitance]}]]
 }
 
-# via resistance comes from the platform alone: neither the rules nor the LEF give it
+# Via resistance comes from the platform, because neither the rules nor the LEF give it.
 set vias {}
 foreach line [split [slurp $platform_rc] \n] {
   if {[regexp {^\s*set_layer_rc\s+-via\s+(V[0-9])\s+-resistance\s+(\S+)} $line -> via value]} {
@@ -286,10 +286,9 @@ proc write_rc {path rc vias wire_rc} {
     lassign $values resistance capacitance
     puts $file [format "set_wire_rc -%s -resistance %.5e -capacitance %.5e" $kind $resistance $capacitance]
   }
-  # Clock wires take the fitted M5 values, the trunk layer's. The clock row of rc_fit.txt, fitted per um on the
-  # median clock net, which is a short leaf whose resistance is mostly vias, made the sixth pass's tree 165 ps later
-  # at TT than with M5 and doubled its spread of register arrivals to 112 ps, against 43 to 51 ps after extraction;
-  # with M5 it gave 50 ps.
+  # Clock wires take the fitted values of M5, the trunk layer, rather than the clock row of rc_fit.txt. That row is
+  # fitted on the median clock net, a short leaf whose resistance is mostly vias, and made the estimated tree 165 ps
+  # late at TT with twice the spread of register arrivals.
   if {[dict size $wire_rc]} { puts $file "set_wire_rc -clock -layer M5" }
   close $file
 }
@@ -298,8 +297,7 @@ write_rc $out/rc.tcl $rc $vias $wire_rc
 # the rules' values alone, which fit_rc.py reads
 write_rc $out/rc_rules.tcl $rules_rc $vias {}
 
-# setup margins in ps, the least slack each stage's repair aims for, from the measured shift of endpoint slack between
-# each stage's estimate and extraction (fit_margins.py)
+# setup margin of each stage in ps, fitted by fit_margins.py
 set margins {}
 foreach line [split [slurp [need [file dirname [info script]]/margins.txt]] \n] {
   if {[regexp {^(place|cts|grt) .* (\d+)$} $line -> stage margin]} { dict set margins $stage $margin }

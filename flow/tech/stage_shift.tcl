@@ -16,9 +16,9 @@ foreach part $::env(SHIFT_PARTS) {
       write_endpoint_slack slow $::env(SHIFT_DIR)/cts.txt
     }
     global_route {
-      # The routed database is global routed again as the flow's global-route step does, without its pin access
-      # step, which takes an hour of processor time: the router's access points stored in the database stand in.
-      # The global router skips nets that have wires, so the detailed routes are dropped from the loaded copy.
+      # The routed database is global routed again without the pin access step, which takes an hour of processor
+      # time, and the access points stored in the database stand in. The detailed routes are dropped from the loaded
+      # copy, because the global router skips nets that have wires.
       foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] in {SIGNAL CLOCK} && [set wire [$net getWire]] ne "NULL"} {
           odb::dbWire_destroy $wire
