@@ -77,7 +77,7 @@ set_output_delay {*}$core -min 0 [outputs {scan_out*}]
 # of one period of the synchroniser's clock from the port, without clock latency. por_n also reaches the register
 # domain's synchroniser and takes the tighter clk bound there.
 set_max_delay -ignore_clock_latency 940 -from [get_ports {rst_n por_n}]
-# As above, for the register domain's synchroniser on reg_clk.
+# cfg_rst_n meets the register domain's synchroniser, so its bound is one reg_clk period.
 set_max_delay -ignore_clock_latency 1880 -from [get_ports cfg_rst_n]
-# No hold check on the asynchronous resets: a synchroniser takes any arrival.
+# The asynchronous resets have no hold check, because a synchroniser takes any arrival.
 set_false_path -hold -from [get_ports {rst_n por_n cfg_rst_n}]

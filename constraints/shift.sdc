@@ -36,5 +36,5 @@ set_output_delay {*}$core -min 0 [all_outputs]
 # The resets are asserted asynchronously outside and meet two-stage synchronisers, so their setup check becomes a bound
 # of one shift period from the port, without clock latency.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n por_n cfg_rst_n}]
-# No hold check on the asynchronous resets: a synchroniser takes any arrival.
+# The asynchronous resets have no hold check, because a synchroniser takes any arrival.
 set_false_path -hold -from [get_ports {rst_n por_n cfg_rst_n}]

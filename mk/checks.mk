@@ -23,7 +23,7 @@ CLOCK_TREE_DB ?= $(FLOW_RESULTS)/5_1_grt.odb
 CLOCK_TREE_SDC ?= $(FLOW_RESULTS)/5_1_grt.sdc
 CLOCK_TREE_SPEF ?=
 
-# given files that replace a step: the routed lengths of each net, the extracted slack of each endpoint
+# given routed lengths and extracted slack, each replacing its step
 NET_WIRES ?=
 EXTRACTED_SLACK ?=
 
@@ -59,8 +59,7 @@ check-stage-margins:
 	  python3 flow/check/stage_margins.py $(GLOBAL_ROUTE_SLACK) $(or $(EXTRACTED_SLACK),$(CHECK_DIR)/extracted_slack.txt) \
 	    $(STAGE_MARGINS)"
 
-# the gate before detailed routing: setup against the global-route margin, hold, design rules, clock-pin slew at TT and
-# port-register skew at each corner, on the global route's parasitics
+# gate before detailed routing, on the global route's parasitics
 GATE_DB ?= $(FLOW_RESULTS)/5_1_grt.odb
 GATE_SDC ?= $(FLOW_RESULTS)/5_1_grt.sdc
 GATE_SPEF ?= $(FLOW_RESULTS)/5_global_route_slow.spef
@@ -87,13 +86,13 @@ check-clock-tree:
 	  done && \
 	  python3 flow/check/clock_tree.py $(CHECK_DIR)/clock_tree_slow.txt $(CHECK_DIR)/clock_tree_fast.txt"
 
-# the block's own static IR drop against its share of the chip's limit, from sign-off's figure (Specification, Power)
+# The block's static IR drop from sign-off is held to its 1% share of the chip's 3% limit, since the levels' drops add.
 IR_REPORT ?= build/signoff/full/report.json
 IR_SHARE_PCT ?= 1
 check-ir-share:
 	@$(VERDICT) ir-share $(CHECK_DIR)/ir_share.log python3 flow/check/ir_share.py $(IR_REPORT) $(IR_SHARE_PCT)
 
-# bad cases: each must make its check fail with the text of its 'expect:' line
+# bad cases, each failing its check with the text of its 'expect:' line
 CASES_BUILD := $(CHECKS_BUILD)/cases
 RESET_CASES = $(wildcard tests/cases/reset_*.patch)
 VT_MIX_CASES = $(wildcard tests/cases/vt_mix_*.tcl)
@@ -117,7 +116,7 @@ expect_failure() { \
 }
 endef
 
-# case FILE, input database: the case's script writes a spoiled copy of the database
+# spoiled copy of the input database, written by the case FILE
 define spoil_database
 spoil_database() { \
   file=$$1; input=$$2; output=$(CURDIR)/$(CASES_BUILD)/$$(basename $$file .tcl).odb; \
@@ -179,11 +178,10 @@ check-cases:
 	    CLOCK_TREE_DB=$(CASES_BUILD)/$$(basename $$file .tcl).odb CHECK_DIR=$(CASES_BUILD)/$$(basename $$file .tcl) || exit 1; \
 	done
 
-# Liberty views against the final database's own timing at each corner: the clock-to-output arc of every output and
-# the setup and hold arcs of the two inputs of least setup slack on each interface. The database is timed as the views
-# are written, without port drivers and derates, so the two differ only by the load tables' interpolation and the
-# model's simplified output load; 10 ps, about a third of the setup uncertainty, is as much of that as the chip can
-# absorb. VIEW_TIMING_CASE names a bad case that writes its own slow view.
+# Liberty views against the final database's timing at each corner
+# The tolerance is 10 ps, about a third of the setup uncertainty, because the database is timed as the views are
+# written and the two differ only by the load tables' interpolation and the model's simplified output load.
+# VIEW_TIMING_CASE names a bad case that writes its own slow view.
 VIEW_DIR ?= $(VIEWS)
 VIEW_SDC ?= constraints/func.sdc
 VIEW_TIMING_TOLERANCE ?= 10

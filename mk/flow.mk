@@ -12,15 +12,15 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) WORK_HOME=$(CURDIR)/$(FLOW_BUILD) TECH_DIR=$(CURDIR)/$(TECH_BUILD)
 KIT := $(FLOW_HOME)/platforms/asap7
 
-# Each stage hashes the settings it reads: the part of flow/config.mk before the first stage section, and its own
-# section, so that a changed clock tree setting reruns the flow from the clock tree alone.
+# Each stage hashes only the settings it reads, the part of flow/config.mk before the first stage section and its own
+# section, so that a changed clock tree setting reruns the flow from the clock tree on.
 STAGE_SECTIONS := synthesis|floorplan|placement|clock tree|routing|eco|final
 stage_settings = mkdir -p $(FLOW_BUILD)/settings && awk -v section='$(1)' -v names='$(STAGE_SECTIONS)' \
   'BEGIN { split(names, list, "|"); for (i in list) known[list[i]] = 1 } \
    /^\# / && (substr($$0, 3) in known) { current = substr($$0, 3) } \
    current == "" || current == section' $(FLOW_CONFIG) > $(FLOW_BUILD)/settings/$(2).mk
 
-# inputs of each stage; a stage's own stamp holds the hash of their content and the stamp of the stage before
+# inputs of each stage, including the stamp of the stage before
 TECH_INPUTS = flow/tech/generate.tcl flow/tech/rc_fit.txt flow/tech/margins.txt $(KIT)/config.mk $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules \
   $(KIT)/lef/asap7_tech_1x_201209.lef $(sort $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
   $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*))
@@ -41,8 +41,8 @@ ECO_INPUTS = $(FLOW_BUILD)/route.stamp $(FLOW_BUILD)/settings/route.mk $(FLOW_BU
 FINAL_INPUTS = $(FLOW_BUILD)/eco.stamp $(FLOW_BUILD)/settings/final.mk \
   flow/scripts/final_prepare.tcl flow/scripts/final_timing.tcl
 
-# stage NAME, INPUTS, OUTPUT, COMMAND: runs COMMAND unless the stamp matches the inputs' hash and OUTPUT exists, and
-# adds the time it took to stage_times.txt
+# stage NAME, INPUTS, OUTPUT, COMMAND
+# COMMAND runs unless the stamp matches the inputs' hash and OUTPUT exists.
 define flow_stage
 	@mkdir -p $(FLOW_BUILD)
 	@sums=$$(sha256sum $(2)) || exit 1; \
@@ -92,9 +92,8 @@ route: grt
 	  $(MAKE) --no-print-directory check-global-route CHECK_DIR=$(FLOW_CHECKS)/global_route && \
 	  $(ORFS) do-5_2_route && cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb)
 
-# Repair on the extracted routed database: setup, slew and hold in the functional mode, then hold in scan shift, each
-# mode in a session of its own, then an incremental route of the nets they touched. It reads the router's copy and
-# writes 5_2_route.odb, which the final stage reads.
+# route ECO on the extracted routed database
+# It reads the router's copy and writes 5_2_route.odb, which the final stage reads.
 eco: route
 	@$(call stage_settings,eco,eco)
 	$(call flow_stage,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/5_2_route_eco.spef,\
@@ -135,8 +134,7 @@ flow-congestion: grt
 	test -s $(FLOW_BUILD)/congestion/tag_banks.png
 	test -s $(FLOW_BUILD)/congestion/tag_banks.txt
 
-# Floorplan and scan targets on a placed database, the detailed placement unless FLOORPLAN_DB names another; each bad
-# case in tests/cases must fail for its own reason.
+# floorplan and scan targets on the detailed placement or FLOORPLAN_DB
 FLOORPLAN_CASES = $(wildcard tests/cases/floorplan_*.tcl)
 FLOORPLAN_DB ?= $(FLOW_RESULTS)/3_place.odb
 flow-check: $(if $(filter $(FLOW_RESULTS)/3_place.odb,$(FLOORPLAN_DB)),place)
@@ -162,19 +160,18 @@ flow-check: $(if $(filter $(FLOW_RESULTS)/3_place.odb,$(FLOORPLAN_DB)),place)
 	  echo "$$name: failed as expected ($$expect)"; \
 	done
 
-# CI stops at global placement, whose hook has stitched the chains: resizing and detailed placement run in make place
-# and make signoff. The stamp is the placement stage's inputs, so that a second run reuses the global placement.
+# CI stops at global placement, whose hook has stitched the chains, and leaves resizing and detailed placement to make
+# place. The stamp covers the placement stage's inputs, so that a second run reuses the global placement.
 .PHONY: flow-ci-place
 flow-ci-place: floorplan
 	@$(call stage_settings,placement,place)
 	$(call flow_stage,global_place,$(PLACE_INPUTS),$(FLOW_RESULTS)/3_3_place_gp.odb,\
 	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
-# Gate for every landing: constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supplies;
-# its judge must first reject a report with a constraint that matches nothing. check_placement and the halo check need
-# every cell on a site, so the gate and the floorplan check judge a copy of the global placement legalized by
-# detailed_placement alone, followed by the detailed placement hook, which connects the supply pins of the cells that
-# placement added. The two modes and the floorplan check run side by side.
+# gate for every landing
+# Its judge must first reject a report with a constraint that matches nothing. The gate and the floorplan check judge a
+# copy of the global placement legalised by detailed_placement and the detailed placement hook, because
+# check_placement and the halo check need every cell on a site with its supplies connected.
 CI_DB := $(FLOW_CHECKS)/ci_place.odb
 CI_THREADS ?= 2
 flow-ci: flow-ci-place
@@ -204,10 +201,9 @@ flow-ci: flow-ci-place
 	cat $(FLOW_CHECKS)/flow_check.log; \
 	exit $$failed
 
-# hand-off views from the final database, each timing view in a session with its corner alone. VIEWS_FROM names the
-# build folder of a finished run to take them from instead, which is read and never rebuilt. The technology set-up
-# goes with them as the run read it, and so do the run's own correlation and margin results, which must be newer than
-# its final database.
+# hand-off views from the final database, each timing view in a session of its own corner
+# VIEWS_FROM names the build folder of a finished run to take them from instead, which is read and never rebuilt. The
+# run's correlation and margin logs go with the views and must be newer than its final database.
 VIEWS := build/views
 VIEWS_FROM ?=
 VIEWS_RUN := $(abspath $(or $(VIEWS_FROM),build))
@@ -243,17 +239,14 @@ views: $(if $(VIEWS_FROM),,final)
 	done
 	cd $(VIEWS) && sha256sum vbe* setup/* > SHA256SUMS
 
-# The project's own sign-off scripts, each a make target that exits non-zero when its target is missed or it cannot
-# run: the four-state reset simulation, the Vt mix, RC correlation, stage margins, clock skew and insertion delay, the
-# scan shift simulation, and the floorplan and scan check on the detailed placement.
+# the project's own sign-off scripts
 OWN_CHECKS = $(OWN_CHECK_TARGETS) check-scan-shift flow-check
 
 # SIGNOFF_FLAGS passes flags to the sign-off run, such as --record for the closing run.
 SIGNOFF_FLAGS ?=
 
-# Every step runs whatever failed before it, so that one run gives the whole list of what is open. The views and the
-# project's own checks read only the flow's results, so they run beside the sign-off run: the checks first, since the
-# views carry their RC-correlation and stage-margin logs, then the views and the check of their timing.
+# Every step runs even when an earlier one failed, so that one run lists everything open. The checks and views read
+# only the flow's results and run beside the sign-off run, the checks first, because the views carry their logs.
 signoff:
 	@mkdir -p build/signoff
 	@rm -f build/signoff/verdicts.txt

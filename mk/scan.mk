@@ -17,8 +17,7 @@ SCAN_VERILATOR = timeout 1200 verilator --binary --timing -j $(SCAN_JOBS) --time
 
 .PHONY: scan-shift check-scan-shift
 
-# shift through every chain of the netlist of DATABASE, into FOLDER, in the chain order of REPORT; each case in
-# tests/cases must fail for its reason
+# scan_shift DATABASE, FOLDER, REPORT
 define scan_shift
 	@for tool in openroad yosys verilator tclsh timeout; do \
 	  command -v $$tool > /dev/null || { echo "FAIL scan shift: $$tool is missing"; exit 1; }; \
@@ -81,7 +80,6 @@ endef
 scan-shift: place
 	$(call scan_shift,$(SCAN_BASE)/3_place.odb,$(SCAN_BUILD)/place,$(SCAN_REPORTS)/scan_chains.txt)
 
-# the routed database, once the flow has written it, with the chains as reordered after the tree; make signoff runs
-# this one
+# the routed database, with the chains as reordered after the tree
 check-scan-shift:
 	$(call scan_shift,$(SCAN_BASE)/6_final.odb,$(SCAN_BUILD)/final,$(SCAN_REPORTS)/scan_chains_cts.txt)
