@@ -184,7 +184,7 @@ package vbe_axi_pkg;
       end
     endfunction
 
-    // the master shares cfg_rst_n: an access in progress is dropped
+    // The master shares cfg_rst_n, so an access in progress is dropped.
     function void reset();
       in_reset = 1;
       if (write_now != null)

@@ -51,9 +51,9 @@ package vbe_cache_pkg;
     longint      land_cycle;
   endclass
 
-  // The vector cache as the block sees it: instructions, fills, evicts and invalidates. A store updates the cache's
-  // line first and reaches memory some cycles later, and its vc_done follows the memory's acknowledgement. Fills and
-  // evicts go out on their own ports with random gaps, a fill of a way only after the evict of its previous line.
+  // vector cache as the block sees it
+  // A store updates the cache's line first and reaches memory some cycles later, and its vc_done follows the memory's
+  // acknowledgement.
   class vbe_cache_agent;
     vbe_memory_image    image;
     vbe_cache_line      lines [logic [40:0]];
@@ -183,7 +183,7 @@ package vbe_cache_pkg;
       end
     endfunction
 
-    // write-through: the cache's copy at once, including a fill already read, and memory at land_cycle
+    // write-through to the cache's copy at once, including a fill already read, and to memory at land_cycle
     function void write_lines(vbe_cache_operation operation, longint now);
       logic [46:0] address;
       operation.written = 1;
@@ -208,7 +208,7 @@ package vbe_cache_pkg;
       operation.landed = 1;
     endfunction
 
-    // memory as the cache sees it: with its own stores that have not landed yet
+    // memory as the cache sees it, with its own stores that have not landed yet
     function void read_line(logic [40:0] line, ref logic [63:0] data [8]);
       logic [46:0] address;
       image.read_line(line, data);
@@ -430,7 +430,7 @@ package vbe_cache_pkg;
           void'(candidates.pop_front());
       end
 
-      // stores write their lines, then memory; completions follow, one a cycle, in any order
+      // stores write their lines and then memory, and completions follow one a cycle in any order
       done_valid = 0;
       if (!in_reset) begin
         for (int k = operations.size() - 1; k >= 0; k--) begin

@@ -139,7 +139,7 @@ package vbe_lsu_pkg;
         wdata_data = beats[0];
     endfunction
 
-    // the LSU shares rst_n: what it had queued is gone
+    // The LSU shares rst_n, so what it had queued is gone.
     function void core_reset();
       in_reset = 1;
     endfunction

@@ -8,7 +8,7 @@ package vbe_scoreboard_pkg;
   import vbe_axi_pkg::*;
   import vbe_checker_pkg::*;
 
-  // every edge: check the ports, hand each transfer to the model and the agents, then let the agents drive
+  // port checks, transfers to the model and agents, and agent steps at every edge
   class vbe_scoreboard;
     vbe_memory_image     image;
     vbe_model            model;
@@ -108,7 +108,7 @@ package vbe_scoreboard_pkg;
         if (s.vc_done_valid)
           model.vc_done(s.vc_done_id, cycle);
 
-        // completions first: an instruction reported done is no longer in flight at this edge
+        // Completions come first, because an instruction reported done is no longer in flight at this edge.
         if (s.lsu_done_valid) begin
           instruction = model.complete(s.lsu_done_tag, cycle);
           if (instruction != null) begin

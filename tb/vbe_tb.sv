@@ -275,7 +275,7 @@ module vbe_tb;
     return s;
   endfunction
 
-  // every edge: sample, check, let the agents answer
+  // sample, check and answer at every edge
   always @(posedge clk) begin
     if (bench != null) begin
       cycle++;

@@ -940,7 +940,7 @@ package vbe_tests_pkg;
       check_counters("after a register reset");
     endtask
 
-    // review cases
+    // design review cases
 
     task case_r1();
       vbe_lsu_item load_a;
@@ -1344,7 +1344,7 @@ package vbe_tests_pkg;
       case_r1();
 
       // The store comes first, so A waits for it, and B folds onto A's entry after the store has completed. Only
-      // the order at the LSU and A's read latency are forced; the fold is forced by the merge rules.
+      // the order at the LSU and A's read latency are forced, and the merge rules force the fold.
       no_contention(4);
       base = region_base(900) + 47'(17 * 64);
       bench.sector_reads.delete();
@@ -1433,8 +1433,8 @@ package vbe_tests_pkg;
       string       problem;
 
       // As in the previous case up to the store's completion, with a cache-path load of the line taken behind the
-      // store. The cache model applies vc_inv and vc_req in the order of their transfers; the order inside the
-      // cache is the cache's, so the check is on what the block sends and when.
+      // store. The cache model applies vc_inv and vc_req in the order of their transfers. The order inside the
+      // cache is the cache's own, so the check is on what the block sends and when.
       no_contention(4);
       cache_timing(0, 300);
       line = line_in_set(902, 41, 3);
@@ -1522,7 +1522,7 @@ package vbe_tests_pkg;
       int          fills;
 
       // The store is handed over while the fill waits, so its lookups must wait and see the new tag. With the
-      // writes held, the store's data reaches memory after the cache's read; without, before it. The lookup
+      // writes held, the store's data reaches memory after the cache's read, and without, before it. The lookup
       // itself is not visible, only the invalidate that it must cause.
       no_contention(4);
       cache_timing(0, 2);
@@ -1556,7 +1556,7 @@ package vbe_tests_pkg;
 
       // The cache takes no invalidate for 200 cycles while the store's writes are acknowledged at once, so the
       // store can complete only on the invalidate. First with the fill accepted before the store arrives, then with
-      // the fill waiting when the store is handed over; the hold starts after the fill is accepted, since the cache
+      // the fill waiting when the store is handed over. The hold starts after the fill is accepted, since the cache
       // must accept invalidates while a fill waits.
       no_contention(4);
       cache_timing(0, 30);
@@ -1606,7 +1606,7 @@ package vbe_tests_pkg;
       // Every element of a 64 KB stride store reads one row, so lookups of the stream are queued when the fill of
       // one of its lines is registered. Which element's lookup is held at that edge is not visible, so the filled
       // line moves over the elements from before the fill's arrival to after its acceptance. Writes issued before
-      // the block saw the fill were handed over before it, and the fill must wait for them; no write may wait for a
+      // the block saw the fill were handed over before it, and the fill must wait for them. No write may wait for a
       // held lookup. A missed tag shows only for the later elements, whose writes land after the cache's read.
       no_contention(4);
       cache_timing(0, 4);
@@ -1697,7 +1697,7 @@ package vbe_tests_pkg;
       int               evicts;
 
       // Four lines fill the four ways of a set and a fifth replaces one of them. The cache presents the new fill of
-      // that way only after the block has accepted the evict; a store to all five lines then invalidates exactly
+      // that way only after the block has accepted the evict. A store to all five lines then invalidates exactly
       // the four that the cache holds. The way replaced is the cache model's choice.
       no_contention(4);
       cache_timing(0, 2);
@@ -1832,7 +1832,7 @@ package vbe_tests_pkg;
 
       // Load A has sectors (P, P, P, Q), so P's entry holds two waiters and Q's entry none, and load B reads two
       // words of Q. B is taken at a sweep of cycles around the edge that registers Q's response. The compare cycle
-      // is not visible; the read count of Q tells whether B folded onto Q's entry or found it closed.
+      // is not visible, but the read count of Q tells whether B folded onto Q's entry or found it closed.
       no_contention(4);
       folded = 0;
       issued = 0;
@@ -1879,8 +1879,8 @@ package vbe_tests_pkg;
 
       // Slow load X takes every entry, the first with sector P. Load A1 adds two waiters to P's entry, and load A2
       // puts its four lanes on P: lane 0 takes the last waiter and lanes 1 to 3 find neither room nor a free entry,
-      // so each issues untracked and none may fold onto another. The entry numbers are not visible; the reads of P
-      // show which lanes folded.
+      // so each issues untracked and none may fold onto another. The entry numbers are not visible, but the reads
+      // of P show which lanes folded.
       no_contention(4);
       bench.memory.random_latency(300, 300, 100);
       base = region_base(930);
@@ -2415,7 +2415,7 @@ package vbe_tests_pkg;
       bench.memory.sector_delay.delete();
     endtask
 
-    // second review
+    // second design review cases
 
     // A bypassed store's write to A is held at memory across a core reset alone. The cache offers a fill of A's line
     // in the first cycle after the reset, and a cache-path load of A and a store that writes A on another channel
