@@ -3,9 +3,7 @@ Interface
 
 The vector bypass engine (``vbe``) sits between the load/store unit (LSU) and the memory port of one vector core.
 It takes vector memory instructions from the LSU on the west edge, forwards unit and small strides to the vector
-cache and executes large-stride and non-allocating ones itself on four memory channels on the east edge. This page
-gives every port and register, and the outcome wherever two requests can meet on one address or resource. Everything
-a testbench needs to check the block is stated here once.
+cache and executes large-stride and non-allocating ones itself on four memory channels on the east edge.
 
 Conventions
 -----------
@@ -34,24 +32,24 @@ fields are sampled once per instruction, at its ``lsu_req`` transfer, so a regis
 an instruction already taken from the LSU.
 
 Store data arrives on ``lsu_wdata`` as ``ceil(length / 4)`` beats for each store, in the order of the stores on
-``lsu_req``. Beat ``k`` holds element ``4k+j`` in bits ``[64j+63:64j]``; lanes past the length are ignored. Beats
-may arrive before, with or after their instruction's request. The block takes at most two beats ahead of their
-store's request, so the LSU must present each request without waiting for earlier data beats to be taken.
+``lsu_req``. Beat ``k`` holds element ``4k+j`` in bits ``[64j+63:64j]``, and lanes past the length are ignored. Beats
+may arrive before, with or after their instruction's request. The block takes at most two beats ahead of their store's
+request, so the LSU must present each request without waiting for earlier data beats to be taken.
 
 An instruction taken on ``lsu_req`` waits inside the block until it is accepted. Instructions are accepted in the
 order taken. An instruction waits, and holds every later one, while any of these is true:
 
 * its line range overlaps the line range of an instruction in flight and either of the two is a store
   (the line range runs from the line of the lowest element address to the line of the highest, in whole 64-byte
-  lines, for both paths, so two accesses to different bytes of one line are ordered);
-* eight instructions are in flight;
-* it is a bypassed load and all four reorder slots are in use.
+  lines, for both paths, so two accesses to different bytes of one line are ordered)
+* eight instructions are in flight
+* it is a bypassed load and all four reorder slots are in use
 
 Loads never wait for loads. An instruction is in flight from its acceptance until its completion is reported on
-``lsu_done``. Acceptance is not visible at the ports, but its effect is: no memory request, cache forwarding or
-lookup of an instruction happens before the completion of every older instruction that it must wait for has been
-reported. A bypassed load therefore returns the data that memory holds after every older overlapping store, on
-either path, has completed, and before any younger overlapping store starts.
+``lsu_done``. Acceptance itself is not visible at the ports, but no memory request, cache forwarding or lookup of an
+instruction happens before the completion of every older instruction that it must wait for has been reported. A bypassed
+load therefore returns the data that memory holds after every older overlapping store, on either path, has completed,
+and before any younger overlapping store starts.
 
 Normal operation
 ----------------
@@ -61,14 +59,14 @@ instruction holds (0 to 7). A cache-path store's data beats follow on ``vc_wdata
 before the store's ``vc_req`` transfer. The cache answers each ``vc_req`` with exactly one ``vc_done`` carrying the
 same id, after which the instruction completes. The block writes nothing to the register file for cache-path loads.
 
-**Bypassed loads.** Element ``i`` is read on memory channel ``i mod 4`` as an 8-byte request
-(``mem_req_addr`` is ``addr[46:3]``, ``mem_req_write`` low). The block issues four elements a cycle, so a
-256-element load issues in 64 cycles whenever the channels are ready. An element whose sector is already requested
-and not yet answered may be folded onto that request and sends nothing (see Merge table below), so a stream that
-repeats sectors sends fewer requests than it has elements; every element is still delivered. The memory answers
-each read on the channel it came from, with ``mem_rsp_write`` low, the request's id, and the whole 32-byte sector
-in ``mem_rsp_data`` (word ``w``, ``addr[4:3] = w``, in bits ``[64w+63:64w]`` of the channel's 256 bits). Responses
-may come in any order, within a channel and across channels.
+**Bypassed loads.** Element ``i`` is read on memory channel ``i mod 4`` as an 8-byte request (``mem_req_addr`` is
+``addr[46:3]``, ``mem_req_write`` low). The block issues four elements a cycle, so a 256-element load issues in 64
+cycles whenever the channels are ready. An element whose sector is already requested and not yet answered may be folded
+onto that request and sends nothing (see Merge table below), so a stream that repeats sectors sends fewer requests than
+it has elements, but every element is still delivered. The memory answers each read on the channel it came from, with
+``mem_rsp_write`` low, the request's id, and the whole 32-byte sector in ``mem_rsp_data`` (word ``w``,
+``addr[4:3] = w``, in bits ``[64w+63:64w]`` of the channel's 256 bits). Responses may come in any order, within a
+channel and across channels.
 
 The elements are written to the register file on ``rf_wr`` eight at a time, in element order. Row ``r`` holds
 elements ``8r`` to ``8r+7``. For each bypassed load the block sends rows ``0`` to ``ceil(length / 8) - 1`` once
@@ -78,9 +76,9 @@ Data under a cleared mask bit is undefined. The load completes after its last ro
 
 **Bypassed stores.** Element ``i`` is written on channel ``i mod 4`` with ``mem_req_write`` high and its data in
 ``mem_req_wdata``. Stores never fold. The memory acknowledges each write on the channel it came from, with
-``mem_rsp_write`` high and the request's id; the data field is ignored. Each element is also looked up in the
-shadow tags (see Store check). A store completes when every write is acknowledged and every invalidate it caused has
-been accepted on ``vc_inv``.
+``mem_rsp_write`` high and the request's id, and the data field is ignored. Each element is also looked up in the shadow
+tags (see Store check). A store completes when every write is acknowledged and every invalidate it caused has been
+accepted on ``vc_inv``.
 
 A store with stride 0 writes all its elements to one word, and that word ends holding the last element (element
 ``length - 1``) on either path. A bypassed store with stride 0 therefore sends only the write of its last element,
@@ -95,9 +93,9 @@ completions of different instructions is free.
 Merge table
 -----------
 
-Each bypassed load element is compared in one cycle with every open entry of the merge table and with the lower
-lanes of the same cycle. An entry holds one outstanding read of a sector and the elements that wait for it: the
-element that issued it and up to three folded waiters, of any bypassed load.
+Each bypassed load element is compared in one cycle with every open entry of the merge table and with the lower lanes of
+the same cycle. An entry holds one outstanding read of a sector and the elements that wait for it, which are the element
+that issued it and up to three folded waiters of any bypassed load.
 
 * A match on the sector with an open entry that has room folds the element onto that entry.
 * A match on a lower lane of the same cycle folds the element onto that lane only when the lane holds a tracked
@@ -114,7 +112,7 @@ load elements.
 Store check
 -----------
 
-The store check keeps a copy of the cache's tags: 1024 sets of four ways of {valid, tag}. The cache sends a fill on
+The store check keeps a copy of the cache's tags, 1024 sets of four ways of {valid, tag}. The cache sends a fill on
 ``vc_fill`` when it allocates a way to a line and an evict on ``vc_evict`` when it drops one. The block applies
 them to its copy in the order accepted. A fill must be accepted before the cache reads the line from memory.
 
@@ -122,17 +120,17 @@ Each bypassed store element is looked up in the copy. When a valid way of the el
 the line is sent on ``vc_inv``. Repeats of one line that are still waiting to be sent are sent once. The block
 relies on these rules of the cache, which the Protocol section states in full:
 
-* the cache presents a fill only for an empty way (one that never held a line, or whose evict has been accepted),
-  never for a line it holds or is filling, and reads the line from memory only after the fill is accepted;
-* the cache sends an evict whenever a line leaves a way: on replacement, when an invalidate drops a valid line and
-  when an invalidate cancels a fill;
-* an invalidate of a line whose fill is outstanding (accepted, line not yet installed) cancels that fill, so the
-  line is not left valid;
-* the cache accepts invalidates in every state, including while a fill waits on ``vc_fill``;
-* messages from the block to the cache (``vc_req``, ``vc_wdata``, ``vc_inv``) take effect in the order sent;
-* the cache reports ``vc_done`` for a store only after memory has acknowledged all of that store's write-through
-  data;
-* a store to a line whose fill is reading memory waits until the fill has read it, and the write-through of a line
+* The cache presents a fill only for an empty way (one that never held a line, or whose evict has been accepted),
+  never for a line it holds or is filling, and reads the line from memory only after the fill is accepted.
+* The cache sends an evict whenever a line leaves a way, which happens on replacement, when an invalidate drops a
+  valid line and when an invalidate cancels a fill.
+* An invalidate of a line whose fill is outstanding (accepted, line not yet installed) cancels that fill, so the
+  line is not left valid.
+* The cache accepts invalidates in every state, including while a fill waits on ``vc_fill``.
+* Messages from the block to the cache (``vc_req``, ``vc_wdata``, ``vc_inv``) take effect in the order sent.
+* The cache reports ``vc_done`` for a store only after memory has acknowledged all of that store's write-through
+  data.
+* A store to a line whose fill is reading memory waits until the fill has read it, and the write-through of a line
   reaches memory before any later read of that line.
 
 ``vc_fill_ready`` rises only once every bypassed store write that was looked up before the fill arrived has been
@@ -426,10 +424,10 @@ Registers
 
 The registers sit behind the AXI4-Lite port in the ``reg_clk`` domain. Accesses are 32 bits wide, at 4-byte aligned
 addresses, and ``cfg_awprot`` and ``cfg_arprot`` are not checked. Write strobes select bytes of the read-write
-registers. An access to an address not listed returns ``SLVERR`` (2) and reads 0; every other access returns
+registers. An access to an address not listed returns ``SLVERR`` (2) and reads 0, and every other access returns
 ``OKAY`` (0). The port handles one write and one read at a time, and a write's address and data may arrive in either
-order. Control fields reset with ``cfg_rst_n``. Counters count in the ``clk`` domain, reset with ``rst_n``, are 32
-bits wide and wrap.
+order. Control fields reset with ``cfg_rst_n``. Counters count in the ``clk`` domain, reset with ``rst_n``, are 32 bits
+wide and wrap.
 
 .. list-table::
    :header-rows: 1
@@ -489,7 +487,7 @@ Clocks
 ------
 
 ``reg_clk`` is ``clk`` divided by two inside the block. Its rising edges coincide with every second rising edge of
-``clk``. The AXI4-Lite master runs on ``clk`` and uses ``cfg_phase`` as its clock enable: a master that drives and
+``clk``. The AXI4-Lite master runs on ``clk`` and uses ``cfg_phase`` as its clock enable. A master that drives and
 samples ``cfg_*`` only at the ``clk`` edges that follow a cycle with ``cfg_phase`` high meets the port's timing. In
 scan shift (``scan_en`` high) the divider passes every ``clk`` edge.
 
@@ -506,27 +504,27 @@ reset. The AXI4-Lite ready outputs are low while the register domain is in reset
 edge after the core domain enters reset until the first ``reg_clk`` edge after it leaves it. Valid outputs of a
 domain are low from the first edge of its clock after it enters reset.
 
-**Core reset** (``rst_n``). Every instruction in flight is dropped without ``lsu_done``, the merge table, the
-reorder buffer, the tracking entries and the counters are cleared, and the shadow tags are cleared: the vector cache
-shares ``rst_n`` and is reset with the block. After the domain leaves reset the store check clears all 1024 sets,
-256 cycles, during which ``lsu_req_ready``, ``vc_fill_ready`` and ``vc_evict_ready`` stay low. The registers keep
-their values and ``reg_clk`` keeps running.
+**Core reset** (``rst_n``). Every instruction in flight is dropped without ``lsu_done``. The merge table, the reorder
+buffer, the tracking entries and the counters are cleared, and so are the shadow tags, because the vector cache shares
+``rst_n`` and is reset with the block. After the domain leaves reset the store check clears all 1024 sets in 256 cycles,
+during which ``lsu_req_ready``, ``vc_fill_ready`` and ``vc_evict_ready`` stay low. The registers keep their values and
+``reg_clk`` keeps running.
 
 Memory responses to requests issued before a core reset can still arrive after it. Each request carries a two-bit
 generation that steps at the end of every core reset, and a response of another generation is accepted and
 discarded. Only power-on clears the generation. A request must therefore be answered before four core resets have
 ended after it was sent.
 
-Writes sent before a core reset must also reach memory before anything accepted after it. A write is *in flight*
-from its ``mem_req`` transfer to the ``mem_rsp`` transfer of its acknowledgement, of any generation. The block counts
-the writes in flight across core resets, and only power-on clears the count. When a core reset ends with writes in
-flight, the block drains them: ``lsu_req_ready`` and ``vc_fill_ready`` stay low until every one of them has been
-acknowledged, also after the clear walk has ended. ``lsu_req_ready`` can be high again from the second ``clk`` edge
-after the transfer of the last acknowledgement. Memory must acknowledge every write it has taken, across core resets
-of the block too; a write that is never acknowledged keeps ``lsu_req_ready`` low until power-on. The count holds
-2,048 writes in flight (eight stores of 256 elements), which the block never exceeds, so the drain sets no limit on
-the memory beyond that rule. Acknowledgements of the old generation are accepted from the first cycle after the core
-reset, counted, and otherwise discarded.
+Writes sent before a core reset must also reach memory before anything accepted after it. A write is *in flight* from
+its ``mem_req`` transfer to the ``mem_rsp`` transfer of its acknowledgement, of any generation. The block counts the
+writes in flight across core resets, and only power-on clears the count. When a core reset ends with writes in flight,
+the block drains them. ``lsu_req_ready`` and ``vc_fill_ready`` stay low until every one of them has been acknowledged,
+also after the clear walk has ended. ``lsu_req_ready`` can be high again from the second ``clk`` edge after the transfer
+of the last acknowledgement. Memory must acknowledge every write it has taken, across core resets of the block too. A
+write that is never acknowledged keeps ``lsu_req_ready`` low until power-on. The count holds 2,048 writes in flight
+(eight stores of 256 elements), which the block never exceeds, so the drain sets no limit on the memory beyond that
+rule. Acknowledgements of the old generation are accepted from the first cycle after the core reset, counted, and
+otherwise discarded.
 
 **Register reset** (``cfg_rst_n``). ``CONTROL`` and ``STRIDE_THRESHOLD`` return to their reset values and the
 AXI4-Lite port drops any access in progress. Traffic on every other port goes on, and instructions classified while
@@ -545,8 +543,8 @@ holds no request of the block. ``rst_n`` and ``cfg_rst_n`` may be released befor
 Latency and throughput
 ----------------------
 
-The figures below are measured with no contention: channels and caches always ready, memory answering in a fixed
-time, and no ordering wait.
+The figures below are measured with no contention, that is with channels and caches always ready, memory answering
+in a fixed time and no ordering wait.
 
 .. list-table::
    :header-rows: 1

@@ -9,15 +9,14 @@ the vector register file eight elements a cycle, in element order. Every bypasse
 cache tags, and a hit invalidates the cached line. The block is one flat level in ASAP7 with 12 SRAM macros and about
 50,000 placed cells, and its core clock is 940 ps at the slow corner (SS, 0.63 V, 100 C).
 
-Everything seen at the ports and registers is specified in the Interface document, which this document does not
-repeat. Its sections are cited here by title.
+Everything seen at the ports and registers is specified in the Interface document and is not repeated here.
 
 The instructions follow the vector load and store of Supercomputer HITAC S-810 Array Processor System (section 4.1,
 vector instruction execution, and section 5.2, vector processing unit): a start address, an increment and an element
 count of up to 256, the length of one vector register. The bypass path and the merging of requests to data already
 being loaded follow the vector cache of Vector cache thesis, summary of contents (chapter 3, on-chip cache for vector
 architectures). There, data of low locality bypasses the cache under software control, which the non-allocate hint
-carries here. The stride threshold applies the same choice in hardware: with a stride above its default of 64 bytes
+carries here. The stride threshold applies the same choice in hardware. With a stride above its default of 64 bytes,
 every element lies in a line of its own, and caching it would fetch 64 bytes for every 8 used.
 
 Units
@@ -149,7 +148,7 @@ result. Both paths assume no contention, as the Interface section Latency and th
 
 The request path keeps two cycles in reserve. The boundary between the ingress units and the issue units lets the issue
 side register the dispatch before computing addresses, which moves the transfer to edge 6 at the latest and still
-leaves one cycle. The return path keeps one cycle, and that cycle is reserved for the 512-bit crossing: if the routed
+leaves one cycle. The return path keeps one cycle, and that cycle is reserved for the 512-bit crossing. If the routed
 crossing does not fit in the bank-write stage, a register is added halfway along it and the return path becomes
 exactly 7.
 
@@ -166,7 +165,7 @@ Merge table
 -----------
 
 The merge table plays the part of the vector cache's miss status handling registers in Vector cache thesis, summary of
-contents (chapter 3): it records loads in progress and stops duplicate memory requests, here for 32-byte sectors
+contents (chapter 3). It records loads in progress and stops duplicate memory requests, here for 32-byte sectors
 outside the cache. Each of its ``MERGE_DEPTH`` entries holds a sector address (``addr[46:5]``, 42 bits), an open flag,
 and a waiter list of up to four elements (the issuer and up to three folds), each named by reorder slot, element index
 and word within the sector. The fold and allocation rules are those of the Interface section Merge table.
@@ -178,7 +177,7 @@ form one single-cycle loop from the entry registers back to themselves. The loop
 back-to-back duplicates fold. A beat must see the entry allocated by the beat before it, which is common (a unit-stride
 load from a base that is not 32-byte aligned puts one sector in two beats). With the compare split over two cycles, the
 second beat would have to be compared again against the allocations still in flight, which is the same compare, or its
-duplicates would issue. The close of an entry from the return path enters the same loop: from the cycle after the
+duplicates would issue. The close of an entry from the return path enters the same loop. From the cycle after the
 response is registered the entry takes no fold, so its waiter list is final when the return path reads it. The close
 reaches the table late, behind the return path's generation compare, so it is applied to each lane after the lane's
 entry hits are combined, which is exact because a lane hits at most one open entry.
@@ -197,7 +196,7 @@ Reorder buffer
 The reorder buffer holds four slots of 256 elements in eight ``fakeregfile_128x64`` banks, 1,024 elements in all.
 Element ``e`` of slot ``s`` lives in bank ``e mod 8``, row ``s * 32 + e / 8``. A row index across the eight banks
 therefore holds elements ``8r`` to ``8r+7`` of one slot, and one read of all eight banks at one row index gives a
-complete ``rf_wr`` row with no multiplexer between banks: bank ``k`` drives ``rf_wr_data[64k+63:64k]``. Slots are
+complete ``rf_wr`` row with no multiplexer between banks, since bank ``k`` drives ``rf_wr_data[64k+63:64k]``. Slots are
 allocated and drained in order 0, 1, 2, 3. One presence bit per element is set when the element is written and cleared
 when its row drains.
 
@@ -217,7 +216,7 @@ straps, and the spare cycle of the return path is kept for the write crossing (s
 Store check
 -----------
 
-The store check keeps a copy of the cache's tags: 1024 sets of four ways of {valid, tag}, with the tag
+The store check keeps a copy of the cache's tags, 1024 sets of four ways of {valid, tag}, with the tag
 ``addr[46:16]`` (31 bits). One row of a ``fakeram_256x128`` bank holds the four ways of one set in exactly 128 bits.
 The row is ``addr[15:8]``, and the bank is the XOR of the five bit pairs of the set index::
 
@@ -227,13 +226,13 @@ The banks stay set-interleaved, and bank and row together give the set, since ``
 the row. The XOR spreads the power-of-two strides of 256 bytes and more, which leave ``addr[7:6]`` constant, over the
 banks. A multiple of 64 KB keeps the whole set index, and its lanes share one read.
 
-The lanes of each bypassed store beat enter one lookup buffer of four beats. Each bank serves the lanes of its sets
-from that buffer, oldest beat first, and reads one row a cycle, so a beat whose four lanes fall in one bank enters at
-once. Lanes of one beat that address the same row of the same bank share one read. One shared buffer costs far less
-than a queue for each bank (the first version, with four queues of four lookups, came to 3,839 flops) and keeps the
-order that the Protocol section requires within each bank. The four-way compare of each pair of banks sits in the pair's own pin
-channel, so about 100 signals leave each bank instead of its 267 signal pins. A hit queues the line for ``vc_inv``,
-and repeats of a line still waiting are sent once. A store's writes do not wait for its invalidates.
+The lanes of each bypassed store beat enter one lookup buffer of four beats. Each bank serves the lanes of its sets from
+that buffer, oldest beat first, and reads one row a cycle, so a beat whose four lanes fall in one bank enters at once.
+Lanes of one beat that address the same row of the same bank share one read. One shared buffer costs far less than a
+queue for each bank (the first version, with four queues of four lookups, came to 3,839 flops) and keeps the order that
+the Protocol section requires within each bank. The four-way compare of each pair of banks sits in the pair's own pin
+channel, so about 100 signals leave each bank instead of its 267 signal pins. A hit queues the line for ``vc_inv``, and
+repeats of a line still waiting are sent once. A store's writes do not wait for its invalidates.
 
 .. list-table:: Tag reads of one beat, base 0
    :header-rows: 1
@@ -279,10 +278,11 @@ take their data from ``lsu_wdata`` and pass through the merge and issue stages w
 writes stay one for one, as the epoch counters require, and the tracking entry waits for one acknowledgement.
 
 **Fill and evict.** The cache sends a fill when it allocates a way and an evict when it drops one. Each rewrites one way
-of one row: the row is read at the accepting edge, the merged row is registered at the next edge and written back at
-the edge after. A lookup of that row between the read and the write takes the merged row by forwarding. The bank has one port, so at the edge at which a fill
-or evict to a bank is accepted no lookup of that bank reads, and those lookups replay behind the read-modify-write. This
-read, merge and write is the tag-bank loop, one of the two tightest paths of the block.
+of one row. The row is read at the accepting edge, the merged row is registered at the next edge, and it is written
+back at the edge after. A lookup of that row between the read and the write takes the merged row by forwarding. The
+bank has one port, so at the edge at which a fill or evict to a bank is accepted no lookup of that bank reads, and
+those lookups replay behind the read-modify-write. This read, merge and write is the tag-bank loop, one of the two
+tightest paths of the block.
 
 **Epochs.** A store write looked up before a fill arrived sent no invalidate for the fill's line, and it must reach
 memory before the cache reads that line. Two write epochs, each with a counter of unacknowledged writes, track this.
@@ -291,8 +291,8 @@ edge at which it is handed to the store check, before its lookup and before its 
 acknowledgement. When a fill arrives the current epoch flips, so every write handed over before the fill is in the
 other epoch, and ``vc_fill_ready`` rises when that epoch's counter reaches zero. That epoch takes no new
 writes, so the wait is at most one memory round trip. While the fill waits, every lookup of its set is held, and they
-replay after the fill is accepted so that they see the new tag. Only one fill waits at a time, so two epochs are
-enough: the epoch that a later fill flips back to has already drained. Evicts do not wait, since a tag that remains a
+replay after the fill is accepted so that they see the new tag. Only one fill waits at a time, so the epoch that a
+later fill flips back to has already drained, and two epochs are enough. Evicts do not wait, since a tag that remains a
 little longer only causes an extra invalidate.
 
 **Clear walk.** After every core reset the store check writes all 256 rows of the four banks to zero in parallel, which
@@ -414,12 +414,12 @@ spaced more than ``T / 3`` apart meet this, and that is the minimum spacing of c
 
 **Write drain.** The generation discards a late acknowledgement, but not the write's effect in memory. A write sent
 before a core reset could otherwise land after a newer store to its word, or after the cache has read a line that it
-fills after the reset. ``vbe_write_drain`` counts the writes in flight between the memory ports: one more for each
-``mem_req`` transfer with ``mem_req_write`` high and one less for each ``mem_rsp`` transfer with ``mem_rsp_write``
-high, of any generation, on every channel. The transfers are registered at the port and added one cycle later. The
-count is cleared only by the power-on signal. Writes of one generation never exceed eight stores of 256 elements,
-2,048, and no instruction is accepted while older writes drain, so the 12-bit count never fills. It also stops at 0
-and at 4,095, so that an acknowledgement without a request cannot wrap it.
+fills after the reset. ``vbe_write_drain`` counts the writes in flight between the memory ports. The count rises by one
+for each ``mem_req`` transfer with ``mem_req_write`` high and falls by one for each ``mem_rsp`` transfer with
+``mem_rsp_write`` high, of any generation, on every channel. The transfers are registered at the port and added one
+cycle later. The count is cleared only by the power-on signal. Writes of one generation never exceed eight stores of 256
+elements, 2,048, and no instruction is accepted while older writes drain, so the 12-bit count never fills. It also stops
+at 0 and at 4,095, so that an acknowledgement without a request cannot wrap it.
 
 Let edge ``E`` be the edge at which the core domain leaves reset. A write can be transferred at the first edge after
 the domain enters reset at the latest, which is ``E`` or earlier, so at edge ``E + 1`` the count and the registered
@@ -461,8 +461,8 @@ by location so that both ends of its chain lie on the north edge by the scan pin
 at most one flop. The 140 ``reg_clk`` flops form the head of chain 0. In ``shift`` both domains run on ``clk``, but
 the ``reg_clk`` flops sit behind the divider's gate and are clocked later, so one lockup latch (``DLLx1`` on
 ``reg_clk``) joins them to the ``clk`` flops that follow. No chain ends on the first stage of a synchroniser. The flow
-times with ``scan_en`` left free, so the shift paths get hold repair together with the functional ones. The Scan
-page gives the chain figures and checks.
+times with ``scan_en`` left free, so the shift paths get hold repair together with the functional ones. The chain
+figures and checks are in the Scan document.
 
 Floorplan
 ---------
@@ -553,10 +553,9 @@ check in CI.
 
 **Macros.** Every macro has a 2 um halo, lies on the placement grid and is fixed before placement. The banks of a
 column are stacked at the smallest pitch that keeps each on the grid, so a column of four reorder banks is about
-138.4 um tall with its halos and a stack of two tag banks about 172 um.
-Both kinds have all their signal pins on their west edge on M4, which the mirrored banks turn to face east. No row next
-to a macro or in a channel is left too short for a tap cell. Soft blockages keep logic out of the channels' mouths,
-where the routes enter.
+138.4 um tall with its halos and a stack of two tag banks about 172 um. Both kinds have all their signal pins on their
+west edge on M4, which the mirrored banks turn to face east. No row next to a macro or in a channel is left too short
+for a tap cell. Soft blockages keep logic out of the channels' mouths, where the routes enter.
 
 **Pins.** Pins are placed by script from the port groups, in the order of the data flow. No pin is on the south edge.
 
@@ -584,7 +583,7 @@ where the routes enter.
 
 The packed memory ports are ordered by channel, so that each channel's request or response bits sit together. On the
 west and north edges, and beside the tag group, pins use at most one track in two. The ``mem_rsp`` group (1,108 pins) is
-the densest point of the block: it fits in the 43 um of east edge below the tag group only at about 70% of the M4 and M6
+the densest point of the block. It fits in the 43 um of east edge below the tag group only at about 70% of the M4 and M6
 tracks. It is packed there so that no response wire has to run along the narrow east strip beside the tags, and the
 first global route's congestion map around the south-east corner checks it.
 
@@ -645,7 +644,7 @@ input and output delays. Their minimum is 0, so every port register meets hold w
      - 40% of 10 ns, 4 ns
      - as above
 
-The block keeps the rest of each period: 565 ps on the west edge and 470 ps on the east edge, less uncertainty. All of
+The block keeps the rest of each period, 565 ps on the west edge and 470 ps on the east edge, less uncertainty. All of
 it is spent on the wire between a pin and its edge register. Since their assertion is asynchronous, the three resets
 also have a bound of one period of their synchroniser's clock from the pin, and no hold check. ``por_n`` reaches
 synchronisers on both clocks and takes the ``clk`` bound.
@@ -726,28 +725,29 @@ and the store check include their 8 and 4 macros and the wrappers' tie cells.
 
 The placed count of the tenth pass is that of its final database, which also holds the tap cells and the 12 macros.
 It is 62% above the requirement's estimate of about 50,000 placed cells. Every unit but the register block and
-the merge table is above its estimate:
+the merge table is above its estimate, for these reasons:
 
-* the response unit writes up to sixteen elements a cycle into eight banks through a 16-source multiplexer in front
-  of each bank, and holds two 1,024-bit sector registers;
-* the store check compares four lanes against the four ways of each of four banks, 64 comparators of 31 bits, so that
-  stores keep four elements a cycle at a 64 KB stride;
-* the ingress holds a skid buffer for the 98-bit request and one for the 256-bit store beat, and compares each new
-  instruction's line range with the eight tracker entries;
-* the classifier holds a two-entry queue of 256-bit store beats for the cache path, and the issue unit a two-entry
-  queue of 127-bit requests on each channel;
-* the address generator keeps four 47-bit element addresses and their steps, behind an 88-flop instruction register;
-* the flow adds 12,308 cells against the 6,500 buffers of the estimate.
+* The response unit writes up to sixteen elements a cycle into eight banks through a 16-source multiplexer in front
+  of each bank, and holds two 1,024-bit sector registers.
+* The store check compares four lanes against the four ways of each of four banks, 64 comparators of 31 bits, so that
+  stores keep four elements a cycle at a 64 KB stride.
+* The ingress holds a skid buffer for the 98-bit request and one for the 256-bit store beat, and compares each new
+  instruction's line range with the eight tracker entries.
+* The classifier holds a two-entry queue of 256-bit store beats for the cache path, and the issue unit a two-entry
+  queue of 127-bit requests on each channel.
+* The address generator keeps four 47-bit element addresses and their steps, behind an 88-flop instruction register.
+* The flow adds 12,308 cells against the 6,500 buffers of the estimate.
 
 The merge table is at the bottom of its range (``MERGE_DEPTH`` 8) and is the only unit whose size the depth sets, so
 no allowed depth brings the block near 50,000. The ``cells`` figure of 100,000 in the locked limits is a ceiling for
 the sign-off's size check, set at twice the planned estimate. It is not a restatement of the estimate, which stays at
 about 50,000, and the difference is recorded as open.
 
-The estimate's 6,500 buffers came from the macro pins, which need about 50 ps of hold at every corner, about five
-buffers on each driven input: 640 reorder-bank inputs (``raddr_in``, ``ren_in``, ``waddr_in``, ``wen_in``,
-``wdata_in``, with ``wmask_in`` tied) and 552 tag-bank inputs (``addr_in``, ``ce_in``, ``we_in``, ``wd_in``), 5,960
-buffers, with about 540 for the clock tree and repair. The hold cells of the scan paths were not in it.
+The estimate's 6,500 buffers came from the macro pins, which need about 50 ps of hold at every corner, or about five
+buffers on each driven input. The 640 reorder-bank inputs (``raddr_in``, ``ren_in``, ``waddr_in``, ``wen_in``,
+``wdata_in``, with ``wmask_in`` tied) and the 552 tag-bank inputs (``addr_in``, ``ce_in``, ``we_in``, ``wd_in``) took
+5,960 buffers, and about 540 more were allowed for the clock tree and repair. The hold cells of the scan paths were not
+in the estimate.
 
 **Merge depth.** ``MERGE_DEPTH`` is planned at 16 and may be set from 8 to 24. Each entry is worth about 780 cells,
 and the table at depth 16 about 12,500. The block is sized by its placed cell count after the clock tree and hold
@@ -764,9 +764,9 @@ remaining difference is recorded with the runs.
 **Stage margins.** Every flow stage before extraction estimates wires, and the estimate differs from the extracted
 result. The setup margin of a stage is the slack beyond zero that the flow's repair keeps at that stage (placement,
 clock tree, global route), so that an endpoint that meets it still has non-negative slack after extraction. The
-requirement is stated for the last of them: every endpoint that meets its global-route margin keeps non-negative setup
-slack after extraction. The values are generated by the technology set-up and are not restated here. The project's own
-check compares each endpoint's global-route slack with its extracted slack on every full run.
+requirement is stated for the last of them. Every endpoint that meets its global-route margin must keep non-negative
+setup slack after extraction. The values are generated by the technology set-up and are not restated here. The project's
+own check compares each endpoint's global-route slack with its extracted slack on every full run.
 
 **Vt mix.** LVT is the main flavour. SLVT is allowed for at most 32% of cells. Flops, latches, clock gates and tie
 cells stay LVT, so that the clock tree and hold behave alike at every corner.
@@ -800,8 +800,8 @@ The technology set-up is generated at build time from the installed kit by ``flo
    * - stage margins
      - the setup margin of each stage, in ps
 
-The set-up only removes cells or tightens values: it never frees a cell that the platform bars, and no margin is
-negative. The per-layer RC table is held to its target on every full run: for routed nets over 20 um, the estimated
+The set-up only removes cells or tightens values. It never frees a cell that the platform bars, and no margin is
+negative. The per-layer RC table is held to its target on every full run. For routed nets over 20 um, the estimated
 capacitance and resistance are within 12% of extraction for 90% of the nets in each group of nets by main layer. Later
 blocks take the set-up unchanged.
 
