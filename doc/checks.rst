@@ -98,16 +98,16 @@ not judged. The check also fails unless the simulator is Icarus Verilog 13.
 Vt mix
 ------
 
-``flow/check/vt_mix.tcl`` counts cells as sign-off counts placed cells: every standard cell instance except fill,
-decap (LEF class ``CORE SPACER``) and taps (``CORE WELLTAP``). Macros are not cells. The flavour is read from the
+``flow/check/vt_mix.tcl`` counts cells as sign-off counts placed cells, that is every standard cell instance except
+fill, decap (LEF class ``CORE SPACER``) and taps (``CORE WELLTAP``). Macros are not cells. The flavour is read from the
 master's name (``_L``, ``_SL``, ``_R``, ``_SRAM``), and an instance of any other name or class fails the check. The
-verdict gives the share of each flavour. As the specification's section Sizes and margins requires, a flop, latch,
-clock gate or tie cell in any flavour but LVT also fails it.
+verdict gives the share of each flavour. As the specification's section Sizes and margins requires, a flop, latch, clock
+gate or tie cell in any flavour but LVT also fails it.
 
 RC correlation
 --------------
 
-The estimate is the flow's own at global route: ``flow/scripts/global_route_slack.tcl``, sourced by the flow after
+The estimate is the flow's own at global route. ``flow/scripts/global_route_slack.tcl``, sourced by the flow after
 global routing, writes the global-route parasitics (``estimate_parasitics -global_routing``, with the per-layer RC table
 of ``build/tech/rc.tcl`` that the flow loaded) to ``results/.../5_global_route_slow.spef``, and the same for the fast
 corner, which is equal since the table has one set. Extraction is the final SPEF. For each net, the capacitance is the
@@ -131,12 +131,12 @@ net to net. Neither figure is judged.
 Stage margins
 -------------
 
-``flow/scripts/global_route_slack.tcl`` also writes ``reports/.../5_global_route_slack.txt``: the worst setup slack of
-every endpoint at SS (the flow's ``slow`` corner), in ps, from the global-route parasitics that the flow's repair
-used. ``flow/check/extracted_slack.tcl`` writes the same list from the final database, timed with the slow corner
-alone, the flow's final SDC and the final SPEF. Both come from ``flow/scripts/endpoint_slack.tcl``, and each file
-ends with a line ``# end``, so a list cut short fails. If the hook cannot write its list, the file holds the error and
-the check fails on it, while the flow goes on.
+``flow/scripts/global_route_slack.tcl`` also writes the worst setup slack of every endpoint at SS (the flow's ``slow``
+corner), in ps, to ``reports/.../5_global_route_slack.txt``, from the global-route parasitics that the flow's repair
+used. ``flow/check/extracted_slack.tcl`` writes the same list from the final database, timed with the slow corner alone,
+the flow's final SDC and the final SPEF. Both come from ``flow/scripts/endpoint_slack.tcl``, and each file ends with a
+line ``# end``, so a list cut short fails. If the hook cannot write its list, the file holds the error and the check
+fails on it, while the flow goes on.
 
 ``flow/check/stage_margins.py`` reads ``setup_margin(grt)`` from ``build/tech/margins.tcl``. Every endpoint whose
 global-route slack is at least that margin must have extracted setup slack of zero or more. An endpoint below the
@@ -146,13 +146,12 @@ endpoints.
 Clock tree and utilisation
 --------------------------
 
-``flow/check/clock_tree.tcl`` runs once with the slow corner and once with the fast one, on the database after the
-clock tree and hold repair, with its clocks propagated and placement parasitics (or ``CLOCK_TREE_SPEF``). The last
-hold repair runs in the global-route step ahead of the router, so that database is ``5_1_grt.odb``. The tree itself
-is unchanged from ``4_cts.odb``. The
-utilisation is the area of cells, taps and macros, without fill and decap, over the core area. The specification
-sizes the outline for 53%, so the check allows one point either side, beyond which the outline must be derived again
-from the measured area.
+``flow/check/clock_tree.tcl`` runs once with the slow corner and once with the fast one, on the database after the clock
+tree and hold repair, with its clocks propagated and placement parasitics (or ``CLOCK_TREE_SPEF``). The last hold repair
+runs in the global-route step ahead of the router, so that database is ``5_1_grt.odb``. The tree itself is unchanged
+from ``4_cts.odb``. The utilisation is the area of cells, taps and macros, without fill and decap, over the core area.
+The specification sizes the outline for 53%, so the check allows one point either side, beyond which the outline must be
+derived again from the measured area.
 
 For each clock, the sinks are the clock pins of its edge-triggered registers, macros included, since the macros' clock
 pins hang on the register tree. The timer also finds the registers of ``reg_clk`` under ``clk``, its master, so they are

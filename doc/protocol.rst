@@ -19,12 +19,12 @@ The cache keeps these rules, and the testbench's cache model must keep them too.
    has been accepted on ``vc_evict``. It never presents a fill for a line that it holds valid or is filling. It reads
    the line from memory only after the fill is accepted. The block takes fills and evicts in either order, so a fill
    presented before the evict of its way could be written into the copy first and then cleared by that evict.
-2. The cache sends an evict on ``vc_evict`` whenever a line leaves a way: on replacement, when an invalidate drops a
-   valid line, and when an invalidate cancels a fill. A line whose evict has not yet been accepted may be filled again
-   into another way.
+2. The cache sends an evict on ``vc_evict`` whenever a line leaves a way, which happens on replacement, when an
+   invalidate drops a valid line and when an invalidate cancels a fill. A line whose evict has not yet been accepted
+   may be filled again into another way.
 3. The cache accepts ``vc_inv`` in every state, including while a fill waits on ``vc_fill``.
 4. An invalidate of a valid line drops the line. An invalidate of a line whose fill has been accepted and whose data
-   is not yet installed cancels the fill: the data is discarded when it arrives, and the way is returned with an
+   is not yet installed cancels the fill. The data is discarded when it arrives, and the way is returned with an
    evict. An invalidate of a line whose fill still waits for ``vc_fill_ready``, of a line being evicted, or of a line
    that the cache does not hold has no effect.
 5. Messages from the block (``vc_req``, ``vc_wdata``, ``vc_inv``) take effect in the order in which they are
@@ -179,13 +179,13 @@ Decisions
 Models
 ------
 
-The message model is built at two sizes from one file, selected by its constant ``SIZE``. Every lookup in it is
-atomic, and memory takes each request when it is sent and returns responses in any order. A write that reaches memory
-late is therefore the same as a write issued late. The cache's write-through is the one write held back: a cache-path
-store updates the line if the cache holds it valid, and its memory write waits in the cache and is sent at any later
-time. The cache allocates nothing for a store, but it may allocate any line at any time, which covers allocation on a
-miss and any prefetch, and a cache-path load that misses reads memory directly. Lines and words are scalarsets, so
-states that differ only in the naming of lines or of words are explored once.
+The message model is built at two sizes from one file, selected by its constant ``SIZE``. Every lookup in it is atomic,
+and memory takes each request when it is sent and returns responses in any order. A write that reaches memory late is
+therefore the same as a write issued late. The cache's write-through is the one write held back. A cache-path store
+updates the line if the cache holds it valid, and its memory write waits in the cache and is sent at any later time. The
+cache allocates nothing for a store, but it may allocate any line at any time, which covers allocation on a miss and any
+prefetch, and a cache-path load that misses reads memory directly. Lines and words are scalarsets, so states that differ
+only in the naming of lines or of words are explored once.
 
 The model's cache keeps two rules of its own, which the block cannot see. It holds a store while a fill of the same
 line reads memory, and it sends its write-through of a line before any read of that line. Variants of the model
@@ -237,16 +237,16 @@ while a fill waits.
 
 What the models leave out:
 
-* the core reset, the clear walk and the reset generation in request ids (review finding R7);
-* ``vc_wdata`` as a message of its own: a cache-path store carries its one element in its ``vc_req``, so it has one
-  write-through;
-* more than one cache-path instruction, so a cached store and a cache-path load never meet in one run. With two, the
-  model passed at size 1 with 24,063,837 states in 537 seconds on three threads, which is over the limit;
-* more than one element per store, so an invalidate never merges with another in the message model;
-* the reorder buffer: a load completes when its data arrives;
+* the core reset, the clear walk and the reset generation in request ids (review finding R7)
+* ``vc_wdata`` as a message of its own, since a cache-path store carries its one element in its ``vc_req`` and so has
+  one write-through
+* more than one cache-path instruction, so a cached store and a cache-path load never meet in one run (with two, the
+  model passed at size 1 with 24,063,837 states in 537 seconds on three threads, which is over the limit)
+* more than one element per store, so an invalidate never merges with another in the message model
+* the reorder buffer, so a load completes when its data arrives
 * in the pipeline model, the epoch counters (a fill becomes ready at any time after it is registered), the
   invalidate queue, more than one bank, partial beats at the end of an instruction, the four response registers and
-  the reorder-bank conflicts of the return path.
+  the reorder-bank conflicts of the return path
 
 Both models were cut to these sizes. Before cached stores were added, the message model with two ways and two
 bypassed loads took 385 seconds on four threads, and the pipeline model with a third beat of four lanes had passed 200

@@ -77,12 +77,12 @@ cases of ten where its flop and the flop before it had different clock nets, and
 shared one. ``flow/scripts/scan_restitch.tcl`` therefore reorders every chain once the tree is built, before timing
 repair, from ``clock_tree_repair.tcl``. Each chain keeps its flops, its ends, its lockup latch and the ``reg_clk`` flop
 that feeds the latch, and a synchroniser's second stage still follows its first. Within each part of a chain the flops
-of one clock net are taken together. The clock nets are visited from the nearest centre on, and the flops of a clock
-net from the nearest flop on. The last part of each chain is toured from its output buffer and then reversed, so that
-the chain still ends beside its ``scan_out`` pin. A 2-opt pass like the stitcher's then reverses stretches that shorten the path, as long
-as no change of clock net is added and no synchroniser pair is split. The buffers that the placement's repair put on the old chain nets, left driving
-nothing, are removed. The new order goes to ``scan_chains_cts.txt`` beside the stitcher's list, and the shift
-simulation of the final database reads it.
+of one clock net are taken together. The clock nets are visited from the nearest centre on, and the flops of a clock net
+from the nearest flop on. The last part of each chain is toured from its output buffer and then reversed, so that the
+chain still ends beside its ``scan_out`` pin. A 2-opt pass like the stitcher's then reverses stretches that shorten the
+path, as long as no change of clock net is added and no synchroniser pair is split. The buffers that the placement's
+repair put on the old chain nets, left driving nothing, are removed. The new order goes to ``scan_chains_cts.txt``
+beside the stitcher's list, and the shift simulation of the final database reads it.
 
 On the tree of commit 093c66e, with its hold buffers taken out, the reordering cut the changes of clock net along the
 chains from 7,093 to 1,189 and the scan inputs below the 15 ps hold margin from 5,065 to 820 (a shortfall of 9,744 ps
@@ -91,9 +91,9 @@ against 60,956 ps), for 30.2 mm of chain wire against 16.8 mm. Without the 2-opt
 Results
 -------
 
-The figures are from the placement of the design at merge depth 8, with the hook set on the command line
-(``POST_GLOBAL_PLACE_TCL`` given on the command line of ``make place``), against the same placement with the chains left tied. Wire is the
-Manhattan distance from pin to cell centres to pin along the chain, an estimate before routing.
+The figures are from the placement of the design at merge depth 8, with ``POST_GLOBAL_PLACE_TCL`` given on the command
+line of ``make place``, against the same placement with the chains left tied. Wire is the Manhattan distance from pin to
+cell centres to pin along the chain, an estimate before routing.
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +137,7 @@ Manhattan distance from pin to cell centres to pin along the chain, an estimate 
 
 The chains add 16,792 um of wire, 1.4 um a flop on average. The ends of the eastern chains lie about 120 um from the
 scan pins, and ``repair_design`` put two buffers on each of the nets from chains 6 and 7 to their ``scan_out``
-buffers. Setup at the slow corner after detailed placement:
+buffers. The table gives setup at the slow corner after detailed placement.
 
 .. list-table::
    :header-rows: 1
@@ -187,22 +187,22 @@ through scan inputs, buffers, hold buffers and lockup latches to a ``scan_out`` 
    * - ``scan-chain-synchronisers``
      - each synchroniser first stage followed by its own second stage, and no chain ending on a first stage
 
-The existing items ``scan-flops`` and ``clock-gate-test-enable`` hold every ``SE`` pin on ``scan_en``.
-Two cases in ``tests/cases`` spoil a copy of the placed database. ``floorplan_scan_chain.tcl`` ties one flop's scan
-input back to its own output, as before stitching, and must fail on ``scan-chains``. ``floorplan_scan_lockup.tcl``
-removes the lockup latch and must fail on ``scan-chain-domains``.
+The items ``scan-flops`` and ``clock-gate-test-enable`` hold every ``SE`` pin on ``scan_en``. Two cases in
+``tests/cases`` spoil a copy of the placed database. ``floorplan_scan_chain.tcl`` ties one flop's scan input back to its
+own output, as before stitching, and must fail on ``scan-chains``. ``floorplan_scan_lockup.tcl`` removes the lockup
+latch and must fail on ``scan-chain-domains``.
 
 Shift simulation
 ----------------
 
 ``make scan-shift`` writes the netlist of the placed database and simulates it with Verilator, and
 ``make check-scan-shift`` does the same on ``6_final.odb`` once the flow has written it, as one of the project's own
-checks in ``make signoff``. The cell models are built by
-Yosys's ``read_liberty`` from the kit's SS Liberty files (LVT and SLVT), with the clock gate modelled by
-``flow/scan/clock_gate_model.v``, since ``read_liberty`` leaves out cells whose function is a state table. The SRAMs use
-the models in ``tb/macros``. Cells without signal pins (taps, fill, decaps) are left out of the netlist.
-``flow/scan/chains.tcl`` turns the stitcher's chain list into the chain lengths and the places of the synchronisers'
-first stages for the testbench ``flow/scan/shift_tb.sv``. The testbench runs three steps:
+checks in ``make signoff``. The cell models are built by Yosys's ``read_liberty`` from the kit's SS Liberty files (LVT
+and SLVT), with the clock gate modelled by ``flow/scan/clock_gate_model.v``, since ``read_liberty`` leaves out cells
+whose function is a state table. The SRAMs use the models in ``tb/macros``. Cells without signal pins (taps, fill,
+decaps) are left out of the netlist. ``flow/scan/chains.tcl`` turns the stitcher's chain list into the chain lengths and
+the places of the synchronisers' first stages for the testbench ``flow/scan/shift_tb.sv``. The testbench runs three
+steps:
 
 #. Flush. With ``scan_en`` high, a pseudo-random pattern of the longest chain's length plus 128 bits is shifted into
    all eight chains, and every bit must leave its chain after the chain's length, inverted when the length is odd.
