@@ -63,7 +63,7 @@ set taps [expr {$rows * (6 + ceil($width / 25.0))}]
 set tap_area [master_area $::env(TAP_CELL_NAME)]
 set area [expr {$cell_area + $clock_area + $hold_area + $repair_area + $macro_area + $taps * $tap_area}]
 
-# width that the macro plan of macros.tcl needs, halos included
+# width that the macro placement of macros.tcl needs, halos included
 set regfile [$db findMaster fakeregfile_128x64]
 set tagbank [$db findMaster fakeram_256x128]
 set needed [expr {2 * 10.0 + 2 * [$regfile getWidth] / double($dbu) + 10.0 + 24.0 + 2 * [$tagbank getWidth] / double($dbu) + 12.0}]

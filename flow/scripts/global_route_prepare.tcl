@@ -35,9 +35,9 @@ if {[catch {repair_timing -hold -setup_margin $::env(GRT_HOLD_SETUP_MARGIN) -hol
 set_dont_use $delay_cells
 detailed_placement
 
-# The stock step calls the repair helper without a bound. Here it repairs setup, bounded as in the clock tree step,
-# and then hold on the global-route parasitics, because hold at FF fell from the repair's margin to -32 ps at global
-# route where long trunk nets reached their far leaves later than estimated.
+# The stock step calls repair_timing_helper without a bound. Here it repairs setup, bounded as in the clock tree
+# step, and then hold on the global-route parasitics, because hold at FF fell from the repair's margin to -32 ps at
+# global route where long trunk nets reached their far leaves later than estimated.
 # No setup repair follows this hold repair, so it keeps the setup margin of the stage. With the pre-route limit of
 # 5 ps it put a delay cell at the port mem_rsp_id[50], ahead of 48 um of wire, and left that path at 15.2 ps.
 if {[info procs ::repair_timing_helper_unbounded] eq ""} {

@@ -1,4 +1,4 @@
-# Hooks run inside a procedure, so the helpers below share these as globals.
+# Hooks run inside a procedure, so the procs below share these as globals.
 global widths
 
 set block [ord::get_db_block]
