@@ -18,11 +18,11 @@ vbe,core_area_um2,37725.7
 vbe,die_area_um2,39457.1
 vbe,excepted_endpoints,13
 vbe,exceptions,7
-vbe,hold_slack_ns,0.00465
+vbe,hold_slack_ns,0.005764
 vbe,max_delays_ns,12.82
 vbe,period_ns,0.94
-vbe,power_mw,123.027
-vbe,setup_slack_ns,0.009027
+vbe,power_mw,123.022
+vbe,setup_slack_ns,0.010445
 vbe,synth_cells,68511
 vbe,timed_endpoints,55780
-vbe,wire_length_um,888300
+vbe,wire_length_um,888020
