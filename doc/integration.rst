@@ -8,10 +8,11 @@ integration needs from the block's hand-off: its outline and pins, power, clocks
 technology set-up that the chip's other blocks take over, and what is still open. The ports, registers and the outcome
 of every meeting of requests are in the Interface, and the reasons behind the rules below are in the Specification.
 
-Every figure on this page comes from the tenth pass, the closing run, made by ``make signoff`` from an empty build
-folder at commit d392a17 (run record 19). ``make signoff`` wrote the views that this page describes itself, M8 supply
-pins, AXI4-Lite arcs, pin map and technology set-up included. The block is not signed off. Each figure is taken from
-the file named in the table below, in that run's build folder.
+Every figure on this page comes from the eleventh pass, the closing run, ``make signoff`` from an empty build folder
+at commit ca480c8 (run record 20). ``make signoff`` wrote the views that this page describes itself, M8 supply pins,
+AXI4-Lite arcs, pin map and technology set-up included. Its sign-off run gave SIGNOFF PASS, but the block is not
+signed off (see the open items). Each figure is taken from the file named in the table below, in that run's build
+folder.
 
 .. list-table:: Sources of the figures
    :header-rows: 1
@@ -35,7 +36,8 @@ the file named in the table below, in that run's build folder.
    * - technology set-up
      - ``views/setup/``
    * - open items
-     - ``signoff/pending`` and the ``routing``, ``lvs`` and ``parasitics`` checks of ``signoff/full/report.json``
+     - ``signoff/check-rc-correlation.log``, ``check-ir-share.log`` and ``check-view-timing.log``, and the ``slack``
+       check of ``signoff/full/report.json``
 
 Neighbours
 ----------
@@ -91,7 +93,7 @@ Outline and pins
 The block is a rectangle with its origin at the south-west corner. The core sits 2.16 um inside the die on every
 side, and the ring between them holds no cells.
 
-.. list-table:: Outline, tenth pass
+.. list-table:: Outline, eleventh pass
    :header-rows: 1
 
    * - item
@@ -103,14 +105,14 @@ side, and the ring between them holds no cells.
    * - outline fixed at RTL freeze
      - die 162.918 x 242.190 um, 39,457 um2 (Specification, Floorplan)
 
-The tenth pass's die is exactly the outline fixed at RTL freeze, so the chip floorplan can reserve the size that the
+The eleventh pass's die is exactly the outline fixed at RTL freeze, so the chip floorplan can reserve the size that the
 block's LEF gives.
 
 Every signal pin is a rectangle on the die edge, 0.48 um deep, on one of the two layers of its edge. Each group sits on
 the stretch of edge given in the second table, measured from the south end (west and east edges) or the west end
 (north edge) to the pins' centres.
 
-.. list-table:: Signal pins by edge and layer, tenth pass
+.. list-table:: Signal pins by edge and layer, eleventh pass
    :header-rows: 1
 
    * - edge
@@ -134,7 +136,7 @@ the stretch of edge given in the second table, measured from the south end (west
      - none
      - 0
 
-.. list-table:: Pin groups along each edge, tenth pass
+.. list-table:: Pin groups along each edge, eleventh pass
    :header-rows: 1
 
    * - edge
@@ -227,7 +229,7 @@ wires to the mesh stop must leave it eastward on the same layers and tracks.
 Keep-outs and routing layers
 ----------------------------
 
-Signals inside the block are routed on M1 to M7 (in the tenth pass on M2 to M7 alone, M1 carrying only cell pins and
+Signals inside the block are routed on M1 to M7 (in the eleventh pass on M2 to M7 alone, M1 carrying only cell pins and
 rails), and M8 and M9 carry the block's power grid and nothing else. The LEF obstructs every layer from M1 to M9 over
 the whole die but a strip 0.053 um deep along the south edge, so no chip wire crosses the block and chip wires reach
 its signal pins only from outside the die edge. The sign-off's routed length is zero on M1, M8 and M9. The block asks
@@ -240,7 +242,7 @@ Power
 The block has one supply, ``VDD``, and its ground ``VSS``. Its grid has follow-pin rails on M1 and M2, straps on M5,
 M6 and M7, and wide straps on M8 and M9. The LEF gives the M8 and M9 straps as the supply pins.
 
-.. list-table:: Supply pins, tenth pass
+.. list-table:: Supply pins, eleventh pass
    :header-rows: 1
 
    * - layer
@@ -283,10 +285,10 @@ V9 or with straps of its own joined to them, since sign-off analysed the drop wi
 supply. The M8 straps are pins as well, so that a chip grid can also join the block on M8.
 
 The static IR drop limit is 3% of the supply on each rail, from the chip's bumps to every cell, and the drops of the
-block and of the chip's grid add. The Specification gives the block 1% and the chip 2%. The tenth pass's sign-off
+block and of the chip's grid add. The Specification gives the block 1% and the chip 2%. The eleventh pass's sign-off
 (``ir``, static, at the typical corner's 0.70 V with the block fed at its M9 pins) measured:
 
-.. list-table:: Static IR drop of the block, tenth pass
+.. list-table:: Static IR drop of the block, eleventh pass
    :header-rows: 1
 
    * - rail
@@ -315,7 +317,7 @@ setup and 8 ps of hold uncertainty. ``reg_clk`` is divided inside the block. The
 block's registers from the rising edge at the ``clk`` pin, with the constraints' port driver on ``clk`` and the 5%
 derates, from the sign-off run's arrival at each register's clock pin (midway between its early and late arrival).
 
-.. list-table:: Clock insertion delay and skew, tenth pass (``func``)
+.. list-table:: Clock insertion delay and skew, eleventh pass (``func``)
    :header-rows: 1
 
    * - clock
@@ -328,77 +330,77 @@ derates, from the sign-off run's arrival at each register's clock pin (midway be
    * - ``clk``
      - SS
      - 11,895
-     - 288.6 ps
-     - 316.9 ps
-     - 344.1 ps
-     - 55.4 ps
+     - 287.7 ps
+     - 316.4 ps
+     - 344.0 ps
+     - 56.3 ps
    * - ``clk``
      - TT
      - 11,895
-     - 222.4 ps
-     - 245.1 ps
-     - 264.5 ps
-     - 42.1 ps
+     - 222.5 ps
+     - 244.6 ps
+     - 264.2 ps
+     - 41.7 ps
    * - ``clk``
      - FF
      - 11,895
-     - 184.3 ps
-     - 204.0 ps
-     - 219.8 ps
-     - 35.5 ps
+     - 184.4 ps
+     - 203.4 ps
+     - 219.0 ps
+     - 34.7 ps
    * - ``reg_clk``
      - SS
      - 143
-     - 311.9 ps
-     - 315.1 ps
-     - 333.6 ps
+     - 312.1 ps
+     - 315.2 ps
+     - 333.8 ps
      - 21.7 ps
    * - ``reg_clk``
      - TT
      - 143
-     - 236.8 ps
-     - 240.0 ps
-     - 252.7 ps
+     - 236.9 ps
+     - 240.2 ps
+     - 252.8 ps
      - 15.9 ps
    * - ``reg_clk``
      - FF
      - 143
-     - 194.1 ps
-     - 197.4 ps
-     - 208.0 ps
+     - 194.2 ps
+     - 197.5 ps
+     - 208.1 ps
      - 13.9 ps
 
-The latest ``clk`` register is ``u_resp/bank_grant[97]`` at SS and the register-file port register
-``u_rob/rf_wr_data[346]`` at TT and FF, and the latest ``reg_clk`` element is the scan lockup latch ``scan_lockup_0``.
+The latest ``clk`` register is ``u_resp/bank_grant[97]`` at SS and TT and the register-file port register
+``u_rob/rf_wr_data[346]`` at FF, and the latest ``reg_clk`` element is the scan lockup latch ``scan_lockup_0``.
 The mean arrivals are the sign-off figures ``clock_arrival_clk_func_*`` and ``clock_arrival_reg_clk_func_*``.
 
 Every port budget counts from the mean arrival of the port's clock at the block's registers, and the neighbours'
 budgets are taken to count from the same mean at their own registers. The chip's clock tree must therefore bring
-``clk`` to the block's pin one mean insertion delay (316.9 ps at SS, 245.1 ps at TT, 204.0 ps at FF) ahead of the
+``clk`` to the block's pin one mean insertion delay (316.4 ps at SS, 244.6 ps at TT, 203.4 ps at FF) ahead of the
 clock at the registers of the LSU, the mesh stop and the AXI master, and balance to that mean rather than to the
 earliest or latest register. Any skew between the block's mean and a neighbour's registers comes out of that
 neighbour's share of the cycle. The Liberty views carry the insertion delay of the block's tree as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of the ``clk`` pin, without derates, for a chip tree builder that
 takes macro insertion delay from Liberty.
 
-.. list-table:: Insertion delay in the Liberty views (rising edge), tenth pass
+.. list-table:: Insertion delay in the Liberty views (rising edge), eleventh pass
    :header-rows: 1
 
    * - view
      - ``min_clock_tree_path``
      - ``max_clock_tree_path``
    * - ``vbe_slow.lib``
-     - 258.4 ps
+     - 257.5 ps
      - 329.2 ps
    * - ``vbe_typical.lib``
-     - 203.0 ps
-     - 256.9 ps
+     - 203.1 ps
+     - 256.7 ps
    * - ``vbe_fast.lib``
-     - 170.9 ps
-     - 216.0 ps
+     - 171.0 ps
+     - 215.2 ps
 
-``reg_clk`` rises with every second rising edge of ``clk`` and reaches its registers 1.8 ps before the mean ``clk``
-arrival at SS (5.1 ps at TT, 6.6 ps at FF). It is not a chip clock, and the chip times the AXI4-Lite ports against
+``reg_clk`` rises with every second rising edge of ``clk`` and reaches its registers 1.1 ps before the mean ``clk``
+arrival at SS (4.4 ps at TT, 6.0 ps at FF). It is not a chip clock, and the chip times the AXI4-Lite ports against
 ``clk``, as the next section says. Their budgets count from the mean arrival of ``reg_clk``, so a master balanced to
 the mean of ``clk`` has that much more than its 846 ps on paths from the block and as much less on paths to it.
 
@@ -530,7 +532,7 @@ The block has eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``, shifted
 ``scan_en`` high. In functional operation ``scan_en`` must be low. Every register is in a chain, and every stage
 inverts, since the kit's scan flop has only an inverted output.
 
-.. list-table:: Scan chains, tenth pass
+.. list-table:: Scan chains, eleventh pass
    :header-rows: 1
 
    * - chain
@@ -614,18 +616,18 @@ chip can absorb. A port driver counted into the arcs shifts them by up to 20.6 p
 outright, and a view of another corner or database differs by more. The bad case
 ``tests/cases/view_timing_port_driver.tcl`` writes the slow view with the port drivers kept, and the check must then
 fail on the setup and hold arcs (``make check-view-timing VIEW_TIMING_CASE=tests/cases/view_timing_port_driver.tcl
-VIEW_TIMING_CORNERS=slow CHECK_DIR=build/checks/cases/view_timing_port_driver``). On the tenth pass it did, with 32 of
-the 40 input arcs over 10 ps. The other eight, those of ``mem_rsp_valid[2]`` and ``vc_evict_valid``, moved by 2.6 to
-8.9 ps, so the check finds a port driver on most inputs but not on every one.
+VIEW_TIMING_CORNERS=slow CHECK_DIR=build/checks/cases/view_timing_port_driver``). On the eleventh pass it did, with 28
+of the 40 input arcs over 10 ps. The other twelve, those of ``mem_rsp_valid[2]``, ``mem_req_ready[2]`` and
+``vc_evict_valid``, moved by 1.0 to 9.0 ps, so the check finds a port driver on most inputs but not on every one.
 
-The check fails on the tenth pass's views, which ``make signoff`` built. It compared 3,054 arcs at each corner: the
+The check fails on the eleventh pass's views, which ``make signoff`` built. It compared 3,054 arcs at each corner: the
 clock-to-output arcs of all 1,507 outputs and the setup and hold arcs of ten inputs. The setup and hold arcs agree with
 the database to within 0.05 ps at every corner, the AXI4-Lite ports' included, so no port driver is counted into them.
 The clock-to-output arcs are within the tolerance on the north edge. At the west edge's 2 fF they are within it but
 for 67 arcs at SS (66 of the register file on 39 outputs, and one of ``lsu_done_tag[0]``) and 19 register-file arcs at
 TT, and they are far outside it on the east edge at 6 fF:
 
-.. list-table:: Clock-to-output arcs of the views less the database, tenth pass (arcs over 10 ps in parentheses)
+.. list-table:: Clock-to-output arcs of the views less the database, eleventh pass (arcs over 10 ps in parentheses)
    :header-rows: 1
 
    * - outputs
@@ -645,14 +647,14 @@ TT, and they are far outside it on the east edge at 6 fF:
      - -9.9 to +2.9 ps
    * - east, memory
      - 1,032
-     - -55.8 to +16.9 ps (550)
-     - -36.2 to +10.9 ps (189)
-     - -25.4 to +7.7 ps (61)
+     - -54.7 to +16.9 ps (551)
+     - -35.5 to +10.9 ps (188)
+     - -24.9 to +7.7 ps (58)
    * - east, cache
      - 800
-     - -76.5 to +17.8 ps (725)
-     - -49.8 to +11.6 ps (342)
-     - -34.9 to +8.4 ps (23)
+     - -76.7 to +17.8 ps (725)
+     - -49.9 to +11.7 ps (340)
+     - -35.0 to +8.4 ps (23)
    * - north, AXI4-Lite
      - 82
      - +6.2 to +8.4 ps
@@ -671,12 +673,12 @@ TT, and they are far outside it on the east edge at 6 fF:
 
 The model's load table for an output takes the driver's whole load to be the chip's, so it is wrong where an output
 buffer drives a long wire to its pin. ``vc_inv_line[4]`` is the worst: its ``BUFx2`` (``output3269``) drives about
-42 fF, the 6 fF load and 36.1 fF of wire in the SPEF, and the output arrives 643.5 ps after the clock edge at SS
-against the view's 567.0 ps. Until the views are corrected, the chip times the east-edge outputs and the register-file
+42 fF, the 6 fF load and 36.2 fF of wire in the SPEF, and the output arrives 643.1 ps after the clock edge at SS
+against the view's 566.4 ps. Until the views are corrected, the chip times the east-edge outputs and the register-file
 outputs on the west edge from the block's netlist and SPEF, not from the views.
 
-The views also carry none of the 5% derates. Timed with them, the database's arcs are 18.2 to 35.1 ps larger at SS,
-14.5 to 27.2 ps at TT and 11.8 to 22.8 ps at FF, on every kind of arc. The chip covers this by timing the block flat,
+The views also carry none of the 5% derates. Timed with them, the database's arcs are 18.1 to 34.9 ps larger at SS,
+14.5 to 27.1 ps at TT and 11.8 to 22.7 ps at FF, on every kind of arc. The chip covers this by timing the block flat,
 which is the sign-off timing of the block, or by a margin of that size on the views' arcs.
 
 Technology set-up
@@ -706,39 +708,33 @@ cells or tightens values. The views carry it in ``setup/`` exactly as the run re
 A next block takes the five set-up files unchanged and edits none of them. A flow that regenerates the set-up from
 the installed kit, as ``make tech`` does here, compares its files with the handed ones before it builds, and a
 difference means that its kit is not the one this block was built with, so the handed files are the ones to use.
-The tenth pass's files hold no such comparison. The last one, ``make tech`` at commit 6133f89 on this machine, matched
-the sixth pass's set-up, whose stage margins have since been refit. The tenth pass's stage-margin check passes, since
-all 27,890 endpoints meet the global-route margin of 12 ps and keep non-negative setup slack after extraction, the
-least being 9.0 ps. The correlation log shows that the RC table does not yet meet its target on this
+The eleventh pass's files hold no such comparison. The last one, ``make tech`` at commit 6133f89 on this machine,
+matched the sixth pass's set-up, whose stage margins have since been refit. The eleventh pass's stage-margin check
+passes, since all 27,890 endpoints meet the global-route margin of 12 ps and keep non-negative setup slack after
+extraction, the least being 10.4 ps. The correlation log shows that the RC table does not yet meet its target on this
 block (see the open items), so a next block inherits that miss with the set-up.
 
 Open items
 ----------
 
-The block is not signed off from an empty build folder. The tenth pass failed sign-off's routing, LVS and parasitics
-checks on two nets, ``net959`` and ``u_mem_issue/_2893_``, whose wires the route ECO left on pins B and C of
-``u_mem_issue/_4512_`` after swapping them. With the fix of commit 1776b2d, the route ECO, final stage and sign-off run
-again from the tenth pass's detailed route gave SIGNOFF PASS (run record 19), with setup at SS of 10.4 ps and hold at
-FF of 5.8 ps, but the views on this page are the tenth pass's. These items stay open, each in ``signoff/pending``.
+The eleventh pass ran the route ECO with the fix of commit 1776b2d, and its sign-off run gave SIGNOFF PASS with setup
+at SS of 10.4 ps and hold at FF of 5.8 ps. The block is not signed off, because three of the project's own checks fail
+on that run. Each of them stays open under its key in ``signoff/pending``.
 
-.. list-table:: Open items, tenth pass
+.. list-table:: Open items, eleventh pass
    :header-rows: 1
 
    * - item
      - figure
      - key
-   * - ``make signoff`` in one piece
-     - the run at commit d392a17 took 3 hours 10 minutes from an empty build folder and failed on the open nets;
-       no run from an empty build folder has the fix yet
-     - ``full_pass``
    * - RC correlation
-     - 25.2% (M2), 51.5% (M3), 50.7% (M4), 60.9% (M5), 42.8% (M6) and 41.3% (M7) of the routed nets over 20 um within
+     - 25.4% (M2), 51.7% (M3), 50.4% (M4), 60.6% (M5), 43.6% (M6) and 40.3% (M7) of the routed nets over 20 um within
        12% of extraction in both capacitance and resistance, against 90%
      - ``rc_correlation``
    * - IR drop share
      - 12.6 mV (1.81%) of static drop in the block, against its share of 1%
      - ``ir_share``
    * - Liberty clock-to-output arcs
-     - 1,976 of 9,162 arcs over 10 ps at the three corners, largest -76.5 ps at SS on ``vc_inv_line[4]`` (``make
+     - 1,971 of 9,162 arcs over 10 ps at the three corners, largest -76.7 ps at SS on ``vc_inv_line[4]`` (``make
        check-view-timing``)
      - ``view_timing``
