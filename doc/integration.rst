@@ -452,7 +452,7 @@ so every port register meets hold without help from its neighbour.
    * - every port in ``shift``
      - all
      - 4 ns, 40% of 10 ns
-     - as above
+     - 3 fF
 
 The three resets have in addition a bound of one period of their synchroniser's clock from the pin, and no hold check.
 
