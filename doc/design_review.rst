@@ -212,9 +212,11 @@ for the cause of each class of sign-off miss. Each finding gives the run that sh
      - run record 16 (refit); run record 17: the eighth pass's shift from global route to extraction has a 99th
        percentile of 11.3 ps against 40.0, the margins are refit from it (placement 92, tree 21, global route 12 ps),
        and ``make check-stage-margins`` passes on its routed database; run record 19: on the tenth pass's final
-       database no endpoint of 27,890 that meets the global-route margin fails after extraction (least 9.0 ps), while
-       ``make check-rc-correlation`` puts 25.2% (M2) to 60.9% (M5) of the nets within 12%, open in
-       ``signoff/pending`` (``rc_correlation``)
+       database no endpoint of 27,890 that meets the global-route margin fails after extraction (least 9.0 ps); run
+       record 20: on the eleventh pass likewise (least 10.4 ps), while ``make check-rc-correlation`` puts 25.4% (M2)
+       to 60.6% (M5) of the nets within 12%; run record 21: the third attempt, double spacing on one long net in
+       eight, overflowed the global route, so the target stays missed by three attempts in ``signoff/pending``
+       (``rc_correlation``)
    * - P2
      - One driver for a block-wide data net: the worst setup paths and slews lay on high-fanout nets in the store
        check.
@@ -246,7 +248,8 @@ for the cause of each class of sign-off miss. Each finding gives the run that sh
        for the router's fourth iteration. A stop on DRT-1231 names its pin and is retried.
      - run records 17 and 19: the tenth pass's ECO route took 34 minutes and left two nets open after a pin swap;
        with commit 1776b2d, run again from that pass's detailed route, 14.8 minutes with setup 10.4 ps after it
-       against 10.5 ps before; not yet in a run from an empty build folder (``full_pass``)
+       against 10.5 ps before; run record 20: in the eleventh pass, from an empty build folder, 15.8 minutes with
+       setup 10.4 ps after it against 10.5 ps before, and sign-off passes
    * - P5
      - Hold in scan shift was repaired under the functional constraints only.
      - A second ECO session repairs hold under the shift constraints, with ``scan_en`` left free so that the clock
@@ -262,7 +265,7 @@ for the cause of each class of sign-off miss. Each finding gives the run that sh
        from an empty build folder, took 2 hours 5 minutes to the end of detailed routing at 12 threads, with the
        refit margins cutting the global route's setup repair from 597 to 81 seconds, and was stopped in its route
        ECO; run record 19: the tenth pass, ``make signoff`` from an empty build folder at 12 threads, finished in
-       3 hours 10 minutes
+       3 hours 10 minutes; run record 20: the eleventh pass in 3 hours 5 minutes, with SIGNOFF PASS
    * - P7
      - The outline followed each netlist and missed the die-area goal by 247 um2.
      - The core is fixed at 158.598 by 237.870 um, the RTL-freeze figures, a die of 39,457 um2.

@@ -772,7 +772,7 @@ own check compares each endpoint's global-route slack with its extracted slack o
 cells stay LVT, so that the clock tree and hold behave alike at every corner.
 
 **One level.** The block is hardened as one flat level. With 80,824 placed cells a flat run from an empty build folder
-reaches its sign-off verdict in 3 hours 10 minutes at 12 threads (run record 19), and the two paths with least slack,
+reaches its sign-off verdict in about 3 hours at 12 threads (run records 19 and 20), and the two paths with least slack,
 the 512-bit return crossing and the tag-bank loop, would each cross a partition edge with a budget of its own. Flat
 timing is therefore the sign-off timing, and there are no partition budgets.
 

@@ -42,3 +42,4 @@ pass9-grt,f4d983c,8,global route from an empty build folder with margins refit o
 pass9-route,6fd280f,8,make signoff from an empty build folder: detailed route (76 minutes at 12 threads) and extraction; setup at SS 8.0 ps and hold at FF -3.5 ps before the route ECO; stopped in the ECO's route at the end of the session (705 violations after its third iteration),68528,,53,8.0,0,-3.5,0,0,18_ninth_pass_full_run.rst
 pass10,d392a17,8,make signoff from an empty build folder (3 h 10 min at 12 threads); SIGNOFF FAIL on two nets left open by a pin swap in the route ECO (34.3 minutes); setup and hold met at sign-off,68528,80824,53.09,9.0,0,4.7,0,0,19_tenth_pass_closing_run.rst
 pass10-eco,34925df,8,route ECO with pins compared and trunk rules off (14.8 minutes) then final stage and sign-off on a copy of pass10 from its detailed route; SIGNOFF PASS,68528,80824,53.09,10.4,0,5.8,0,0,19_tenth_pass_closing_run.rst
+pass11,ca480c8,8,make signoff from an empty build folder (3 h 5 min at 12 threads); SIGNOFF PASS; route ECO route 15.8 minutes; own checks fail on RC correlation and IR share and view timing,68528,80824,53.09,10.4,0,5.8,0,0,20_eleventh_pass_closing_run.rst
