@@ -43,3 +43,8 @@ pass9-route,6fd280f,8,make signoff from an empty build folder: detailed route (7
 pass10,d392a17,8,make signoff from an empty build folder (3 h 10 min at 12 threads); SIGNOFF FAIL on two nets left open by a pin swap in the route ECO (34.3 minutes); setup and hold met at sign-off,68528,80824,53.09,9.0,0,4.7,0,0,19_tenth_pass_closing_run.rst
 pass10-eco,34925df,8,route ECO with pins compared and trunk rules off (14.8 minutes) then final stage and sign-off on a copy of pass10 from its detailed route; SIGNOFF PASS,68528,80824,53.09,10.4,0,5.8,0,0,19_tenth_pass_closing_run.rst
 pass11,ca480c8,8,make signoff from an empty build folder (3 h 5 min at 12 threads); SIGNOFF PASS; route ECO route 15.8 minutes; own checks fail on RC correlation and IR share and view timing,68528,80824,53.09,10.4,0,5.8,0,0,20_eleventh_pass_closing_run.rst
+scratch-grid-buffers-sample,ca480c8,8,scratch from synthesis with M5 and M6 straps at 2.7 um and output buffers within 5 um of their pins and double spacing on one long net in eight: global route stopped with 2331 gcells over capacity at its 20th extra iteration,68528,,53,,,,7409,,21_grid_output_buffers_spacing.rst
+scratch-grid-buffers,ca480c8,8,scratch as above without the spacing rule: global route ended with 7 gcells over by one track (GRT-0116),68528,,53,,,,7,,21_grid_output_buffers_spacing.rst
+scratch-grid,ca480c8,8,scratch from synthesis with M5 and M6 straps at 2.7 um alone: no overflow; gate failed on setup 5.5 ps against 12 ps,68528,,53,5.5,0,9.6,0,,21_grid_output_buffers_spacing.rst
+scratch-buffers,ca480c8,8,scratch from synthesis with output buffers moved within 5 um of their pins after the placement's repair: no overflow; gate failed on setup -0.8 ps and 20 slew violations,68528,,53,-0.8,,8.6,0,,21_grid_output_buffers_spacing.rst
+scratch-buffers-before-repair,ca480c8,8,scratch from synthesis with output buffers moved before the placement's repair: no overflow; gate passed (setup 14.8 ps; hold 16.8 / 10.8 / 8.5 ps; clock-pin slew 39.6 ps TT; port skew 36.8 ps SS); slow view 1775 arcs over 10 ps (0 on the west edge),68528,,53,14.8,0,8.5,0,,21_grid_output_buffers_spacing.rst

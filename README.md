@@ -7,78 +7,81 @@ reorder buffer of eight 128x64 banks and is written to the register file eight e
 checked against a copy of the cache tags in four 256x128 banks, and a hit invalidates the cached line. The block is
 one flat level in ASAP7 at 940 ps (1.064 GHz) at the slow corner, with 12 SRAM macros.
 
-<img src="runs/route_pass10.png" width="240" alt="routed design of the tenth pass">
+<img src="runs/route_pass11.png" width="240" alt="routed design of the eleventh pass">
 
-The picture is the routed design of the tenth pass (run record 19), M2 to M7: the reorder banks as two columns in the
-south-west, the shadow-tag banks as two stacked pairs in the east.
+The picture is the routed design of the eleventh pass (run record 20), M2 to M7: the reorder banks as two columns in
+the south-west, the shadow-tag banks as two stacked pairs in the east.
 
-**Status: SIGNOFF PASS on the route ECO run again at commit 34925df, not yet from an empty build folder, and not
-released.** The closing run is the tenth pass, `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` from an empty
-build folder at commit d392a17, which took 3 hours 10 minutes (run record 19):
+**Status: SIGNOFF PASS from an empty build folder at commit ca480c8, but not released.** The closing run is the
+eleventh pass, `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` on a clean checkout of commit ca480c8, which took
+3 hours 5 minutes (run record 20):
 
-    SIGNOFF FAIL vbe (not signed off): 21 passed; failed: routing, lvs, parasitics, slack, clocks, electrical, record;
-    not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vbe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Setup, hold, design rules, the clock checks and the record were met, and their four groups failed only on pending
-rows that had nothing left to cover. Those rows are now removed. Routing, LVS and parasitics failed on two nets that a
-pin swap in the route ECO left on the wrong pins. Commit 1776b2d fixes the ECO, and the ECO, final stage and sign-off
-were run again from the tenth pass's detailed route at commit 34925df ("pass 10 ECO" below):
-
-    SIGNOFF PASS vbe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-
-No `make signoff` from an empty build folder has the fix yet, and three of the project's own checks fail (RC
-correlation, the block's IR-drop share and the views' clock-to-output arcs), so no release run was made. `lock` is not
-applicable in a checkout without the specification lock beside it; `signoff lock` in this checkout gives `LOCK PASS`.
+`record` is not applicable because the run wrote `runs/signoff.csv`, which is committed as it came. Three of the
+project's own checks fail on the same run: RC correlation, the block's share of the IR drop, and the Liberty views'
+clock-to-output arcs. A release run admits nothing open, so none was made and there is no release tag. The commits
+after ca480c8 change comments, documents and run records only, so the flow and its results are those of ca480c8.
 
 ## Targets and results
 
-"pass 10" is the tenth pass, `make signoff` from an empty build folder at commit d392a17 (run record 19), from which
-`runs/signoff.csv` was recorded. "pass 10 ECO" is the route ECO, final stage and sign-off run again with the fix of
-commit 1776b2d on a copy of pass 10's build folder, at commit 34925df (run record 19). "CI" is `bash .ci/run` on a
-clean clone with an empty HOME: of commit d392a17 on three cores beside pass 10 ("4 passed, 0 failed", 813 s), and of
-commit 75be3f7 alone on the machine ("4 passed, 0 failed", 546 s).
+"pass 11" is the eleventh pass, `make signoff` from an empty build folder at commit ca480c8 (run record 20), from
+which `runs/signoff.csv` was recorded. "CI" is `bash .ci/run` on a clean clone with an empty HOME, which
+gave "4 passed, 0 failed" on commit ec31b9b.
 
 | target | limit | result | run | state |
 |---|---|---|---|---|
-| setup, func, SS | WNS at least 0 | 9.0 ps; 10.4 ps | pass 10, pass 10 ECO | met |
-| hold, func, SS / TT / FF | at least 0 | 12.9 / 13.9 / 4.7 ps; 10.6 / 11.0 / 5.8 ps | pass 10, pass 10 ECO | met |
-| hold, shift, SS / TT / FF | at least 0 | 12.9 / 12.7 / 4.7 ps | pass 10 | met |
-| slew, capacitance and fanout | Liberty's limits | no violation at any corner | pass 10 | met |
-| clock-pin slew at TT | 60 ps | 37.8 ps | pass 10 | met |
-| port-register skew of `clk` | 47 ps from the mean | 28.0 / 21.4 / 17.7 ps at SS / TT / FF | pass 10 | met |
-| routing, LVS, parasitics | no open net | 2 nets open after a pin swap in the route ECO; none with the fix | pass 10, pass 10 ECO | met with the fix, not yet from an empty build folder |
-| equivalence, RTL comparison, structure, gate simulation, crossings, placement, macros, grid, power, IR drop (3%), DRC, corners, exceptions, constrained endpoints, SDC, goals, mutants, coverage, bench | the specification's | passed | pass 10 | met |
-| die area (`goals`) | at most 39,460 um2 | 39,457 um2 | pass 10 | met |
-| `runs/signoff.csv` (`record`) | a recorded run | written by pass 10 | pass 10 | met |
-| `stride_load_cycles`, `request_latency`, `return_latency` | at most 64, 7, 7 | 64, 6, 6 | pass 10 | met |
-| store rate at the review's strides | four elements a cycle | 4.00 at all five | pass 10 | met |
-| coverage (lines, branches), mutants | 90%; 85% of all, 70% of control | 99.8%, 99.2%; 100%, 100% | pass 10 | met |
-| placed cells | about 50,000 planned | 80,824 placed, 68,528 synthesised; above the estimate for the reasons by unit in the Specification, Cell budget | pass 10 | measured |
-| utilisation | 53% within a point | 53.09% | pass 10 | met |
-| detailed routing | no violation | 0, 888.3 mm, 54 minutes at 12 threads | pass 10 | met |
-| route ECO | route under 20 minutes, setup after it within 5 ps of the figure before it | 34.3 minutes and -1.5 ps; 14.8 minutes and -0.1 ps with the fix | pass 10, pass 10 ECO | met with the fix, not yet from an empty build folder |
-| RC correlation | 90% of nets over 20 um within 12% | 25.2% (M2) to 60.9% (M5) | pass 10 | open, two attempts of three |
-| stage margins | no endpoint that meets its margin fails after extraction | none of 27,890, least 9.0 ps | pass 10 | met |
-| block's share of the IR drop | 1% (Specification, Power) | 1.81% (12.6 mV) on VDD | pass 10 | open |
-| Liberty views against the database | 10 ps | 1,976 clock-to-output arcs over, worst -76.5 ps at SS (`vc_inv_line[4]`) | pass 10 | open |
-| Vt mix | SLVT at most 32% | 1.39% of 80,824 cells | pass 10 | met |
-| four-state reset simulation, scan shift simulation | no unknown control output; every chain | passed; 8 chains of 1,504 to 1,505 flops | pass 10 | met |
-| CI time | about 20 minutes | 9 minutes 6 seconds alone at 75be3f7; 13 minutes 33 seconds at d392a17 on three cores beside a flow run | CI | met |
-| `make signoff` from an empty build folder | one run within 5.5 hours | 3 hours 10 minutes, but not signed off | pass 10 | open (`full_pass`) |
+| setup, func, SS | WNS at least 0 | 10.4 ps | pass 11 | met |
+| hold, func, SS / TT / FF | at least 0 | 10.6 / 11.0 / 5.8 ps | pass 11 | met |
+| hold, shift, SS / TT / FF | at least 0 | 9.0 / 11.0 / 5.8 ps | pass 11 | met |
+| slew, capacitance and fanout | Liberty's limits | no violation at any corner | pass 11 | met |
+| clock-pin slew at TT | 60 ps | 37.8 ps | pass 11 | met |
+| port-register skew of `clk` | 47 ps from the mean | 28.7 ps at the worst corner | pass 11 | met |
+| routing, LVS, parasitics, DRC | no violation, no open net | none | pass 11 | met |
+| lock, equivalence, RTL comparison, structure, gate simulation, crossings, placement, macros, grid, power, IR drop (3%), corners, exceptions, constrained endpoints, SDC, goals, mutants, coverage, bench | the specification's | passed | pass 11 | met |
+| die area (`goals`) | at most 39,460 um2 | 39,457 um2 | pass 11 | met |
+| `runs/signoff.csv` (`record`) | a recorded run | written by pass 11 | pass 11 | met |
+| `stride_load_cycles`, `request_latency`, `return_latency` | at most 64, 7, 7 | 64, 6, 6 | pass 11 | met |
+| store rate at the review's strides | four elements a cycle | 4.00 at all five | pass 11 | met |
+| coverage (lines, branches), mutants | 90%; 85% of all, 70% of control | 99.8%, 99.2%; 100%, 100% | pass 11 | met |
+| placed cells | about 50,000 planned | 80,824 placed, 68,528 synthesised; above the estimate for the reasons by unit in the Specification, Cell budget | pass 11 | measured |
+| utilisation | 53% within a point | 53.09% | pass 11 | met |
+| detailed routing | no violation | 0, 888.0 mm, 68 minutes at 12 threads beside scratch runs | pass 11 | met |
+| route ECO | route under 20 minutes, setup after it within 5 ps of the figure before it | 15.8 minutes, 10.4 ps after against 10.5 ps before | pass 11 | met |
+| RC correlation | 90% of nets over 20 um within 12% | 25.4% (M2) to 60.6% (M5) | pass 11 | missed by three attempts |
+| stage margins | no endpoint that meets its margin fails after extraction | none of 27,890, least 10.4 ps | pass 11 | met |
+| block's share of the IR drop | 1% (Specification, Power) | 1.81% (12.6 mV) on VDD | pass 11 | open |
+| Liberty views against the database | 10 ps | 1,971 clock-to-output arcs over, worst -76.7 ps at SS (`vc_inv_line[4]`) | pass 11 | open |
+| Vt mix | SLVT at most 32% | 1.39% of 80,824 cells | pass 11 | met |
+| four-state reset simulation, scan shift simulation | no unknown control output; every chain | passed; 8 chains of 1,504 to 1,505 flops | pass 11 | met |
+| CI time | about 20 minutes | 14 minutes 23 seconds at ec31b9b beside two scratch runs of the flow at 14 threads; 9 minutes 6 seconds alone at 75be3f7 | CI | met |
+| `make signoff` from an empty build folder | one run within 5.5 hours | 3 hours 5 minutes, SIGNOFF PASS | pass 11 | met |
 
 ## Closed and open
 
 Closed: the specification (`doc/`), the protocol models, the RTL of every unit at full size, the self-checking bench
 with a case for each review finding, mutants and coverage in CI, the technology set-up, constraints for both modes,
 the flow from synthesis to GDS and hand-off views, the floorplan and scan check, and the project's own checks, each
-with its bad cases. Timing in both modes, design rules, the clock tree and the stage margins are met on a final
-database from an empty build folder.
+with its bad cases. Timing in both modes, design rules, the clock tree, the route ECO and the stage margins are met,
+and sign-off passes, on one `make signoff` from an empty build folder.
 
-Open, each in `signoff/pending` with its figure and cause: a `make signoff` from an empty build folder with the route
-ECO's fix (`full_pass`), RC correlation after two of three attempts (`rc_correlation`), the block's IR-drop share
-(`ir_share`), and the Liberty views' clock-to-output arcs (`view_timing`). Release 1.0 waits for all four, since a
-release run admits nothing open. On this machine a detailed route takes about 55 minutes at 12 threads and up to 35
-GB, so one runs at a time.
+Open, each in `signoff/pending` with its figure and cause:
+
+- RC correlation (`rc_correlation`). The per-layer table with assumed track shares (run record 14) and the table refit
+  on extraction (run records 16 and 18) leave 25% to 61% of the nets within 12%, since the coupling to neighbours
+  differs from net to net. The third attempt spaced one long net in eight at double spacing so that its coupling
+  would follow the table, and the global route then left 2,331 gcells over capacity against 7 without the rule (run
+  record 21). The target stays missed by three attempts, at its best figure above.
+- The block's share of the IR drop (`ir_share`). The worst drop lies at the reorder banks, whose current enters the
+  grid through the one or two M5 straps of each net that cross a bank. M5 and M6 straps at 2.7 um in place of 5.4 um
+  cut the worst drop of a static analysis by 63%, but took 13% of M6's tracks and left setup at global route at 5.5
+  ps against its margin of 12 ps, so that grid was not routed (run record 21).
+- The Liberty views' clock-to-output arcs (`view_timing`). The views leave out the wire between an output buffer and
+  its pin, and the placer leaves 409 output buffers more than 20 um from their pins. Moved to within 5 um of their
+  pins, the buffers remove every negative difference at global route and the west edge passes, but an error of up to
+  +17.3 ps that grows with the port load remains on the east edge and has not been traced (run record 21).
+
+On this machine a detailed route takes about 55 minutes at 12 threads and up to 35 GB, so one runs at a time.
 
 ## Using it
 
