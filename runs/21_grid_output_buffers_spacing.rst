@@ -1,9 +1,9 @@
 Grid density, output buffers and a spacing sample, judged at global route
 =========================================================================
 
-This record takes the three own checks that the eleventh pass fails (run record 20) and judges a change for each
-before detailed routing, as the closure rules ask. The runs were made in scratch folders beside the eleventh pass, from
-its synthesis, with changes on branches that are not on main. None of them reached detailed routing.
+This record takes the three own checks that the eleventh pass fails (run record 20) and judges a change for each at
+global route. The runs were made in scratch folders beside the eleventh pass, from its synthesis, with changes that
+are not on main, and none of them was routed in detail.
 
 The block's drop at the reorder banks
 -------------------------------------
