@@ -26,8 +26,8 @@ after ca480c8 change comments, documents and run records only, so the flow and i
 ## Targets and results
 
 "pass 11" is the eleventh pass, `make signoff` from an empty build folder at commit ca480c8 (run record 20), from
-which `runs/signoff.csv` was recorded. "CI" is `bash .ci/run` on a clean clone with an empty HOME, which
-gave "4 passed, 0 failed" on commit ec31b9b.
+which `runs/signoff.csv` was recorded. "CI" is `bash .ci/run` on a clean clone with an empty HOME, which gave
+"4 passed, 0 failed" on commits ec31b9b and 6bb04dc. The commit after 6bb04dc changes this README only.
 
 | target | limit | result | run | state |
 |---|---|---|---|---|
@@ -54,7 +54,7 @@ gave "4 passed, 0 failed" on commit ec31b9b.
 | Liberty views against the database | 10 ps | 1,971 clock-to-output arcs over, worst -76.7 ps at SS (`vc_inv_line[4]`) | pass 11 | open |
 | Vt mix | SLVT at most 32% | 1.39% of 80,824 cells | pass 11 | met |
 | four-state reset simulation, scan shift simulation | no unknown control output; every chain | passed; 8 chains of 1,504 to 1,505 flops | pass 11 | met |
-| CI time | about 20 minutes | 14 minutes 23 seconds at ec31b9b beside two scratch runs of the flow at 14 threads; 9 minutes 6 seconds alone at 75be3f7 | CI | met |
+| CI time | about 20 minutes | 8 minutes 42 seconds alone at 6bb04dc; 14 minutes 23 seconds at ec31b9b beside two scratch runs of the flow at 14 threads | CI | met |
 | `make signoff` from an empty build folder | one run within 5.5 hours | 3 hours 5 minutes, SIGNOFF PASS | pass 11 | met |
 
 ## Closed and open
