@@ -53,15 +53,15 @@ Neighbours
    * - load/store unit
      - west, abutting
      - ``clk``
-     - shares ``rst_n``
+     - shares ``rst_n``, in reset while ``por_n`` is low
      - send legal instructions with distinct tags, send store data in the order of the stores, and use 375 ps of each
        cycle on its side of the west edge
    * - vector cache
      - east, across the mesh stop
      - ``clk``
-     - shares ``rst_n``
-     - keep the three rules of the cache interface, send a fill before reading a line from memory, answer each
-       ``vc_req`` with one ``vc_done``, and use 470 ps of each cycle on its side of the east edge
+     - shares ``rst_n``, in reset while ``por_n`` is low
+     - keep every rule of the cache interface listed in the Interface section Store check, answer each ``vc_req``
+       with one ``vc_done``, and use 470 ps of each cycle on its side of the east edge
    * - memory, through the mesh stop
      - east
      - ``clk``
@@ -71,7 +71,7 @@ Neighbours
    * - AXI4-Lite master
      - north
      - ``clk``, enabled by ``cfg_phase``
-     - shares ``cfg_rst_n``
+     - shares ``cfg_rst_n``, in reset while ``por_n`` is low
      - drive and sample ``cfg_*`` only at the ``clk`` edges that follow a cycle with ``cfg_phase`` high, and use
        846 ps (45% of the divided period) on its side, 423 ps for ``cfg_phase``
    * - clock and reset control
@@ -503,7 +503,9 @@ The chip must keep three rules:
 * **Core reset spacing.** With ``T`` the longest time that the mesh stop and memory can hold a request of the block,
   the ends of successive core resets must be more than ``T / 3`` apart. A request then never meets four ends of core
   reset before its response, and its two-bit generation is enough to discard it.
-* **Power-on.** Only ``por_n`` clears the generation and the block's count of writes in flight.
+* **Power-on.** The LSU, the vector cache and the AXI4-Lite master must be in reset while ``por_n`` is low, because
+  the block drops their instructions and accesses in progress without an answer and empties its copy of the cache
+  tags. Only ``por_n`` clears the generation and the block's count of writes in flight.
 * **Write acknowledgements.** Memory must acknowledge every write it has taken, also after a core reset of the
   block.
 
@@ -515,15 +517,10 @@ Vector cache
 ------------
 
 The block keeps a copy of the cache's tags, kept current by the cache's fill and evict messages, and sends an
-invalidate for every bypassed store that hits it. The cache must keep three rules:
-
-* an invalidate of a line whose fill is outstanding (accepted by the block, line not yet installed) cancels that fill,
-  so that the line is not left valid;
-* the cache accepts invalidates while a fill waits on ``vc_fill``;
-* messages from the block to the cache (``vc_req``, ``vc_wdata``, ``vc_inv``) take effect in the order sent.
-
-A fill must be accepted by the block before the cache reads its line from memory. The block holds a fill for at most
-one memory round trip, and after every core reset it takes no fill or evict for 256 cycles while it clears its copy.
+invalidate for every bypassed store that hits it. The cache must keep every rule listed in the Interface section Store
+check, on fills, evicts, invalidates, the order of messages, store completion and write-through. The block holds a
+fill for at most one memory round trip, and after every core reset it takes no fill or evict for 256 cycles while it
+clears its copy.
 
 Scan chains
 -----------

@@ -66,7 +66,8 @@ onto that request and sends nothing (see Merge table below), so a stream that re
 it has elements, but every element is still delivered. The memory answers each read on the channel it came from, with
 ``mem_rsp_write`` low, the request's id, and the whole 32-byte sector in ``mem_rsp_data`` (word ``w``,
 ``addr[4:3] = w``, in bits ``[64w+63:64w]`` of the channel's 256 bits). Responses may come in any order, within a
-channel and across channels.
+channel and across channels. Outside reset ``mem_rsp_ready`` can be low while a reorder bank's write buffer is full,
+which can last hundreds of cycles when many waiters fall in one bank.
 
 The elements are written to the register file on ``rf_wr`` eight at a time, in element order. Row ``r`` holds
 elements ``8r`` to ``8r+7``. For each bypassed load the block sends rows ``0`` to ``ceil(length / 8) - 1`` once
@@ -103,7 +104,8 @@ that issued it and up to three folded waiters of any bypassed load.
 * Otherwise the element issues a read and allocates a free entry. With no free entry it issues untracked.
 * An entry is open from its allocation until the cycle in which its response is registered. It takes no fold in
   that cycle or later, and it is freed after its last waiter is written.
-* With ``CONTROL.MERGE_DISABLE`` set, no element folds and every read is untracked.
+* With ``CONTROL.MERGE_DISABLE`` set, no element folds and every read is untracked. A write of the bit applies to
+  every element compared after its write response, also to elements of instructions already taken.
 
 Which entry a match chooses, and how many reads a stream sends, is free within these rules. A testbench checks the
 data delivered, that no element is lost or delivered twice, and that the number of reads never exceeds the number of
@@ -139,7 +141,8 @@ tag. The wait is bounded by one memory round trip. A lookup at the same edge as 
 replays behind it and sees the updated row.
 
 The store check sustains four store elements a cycle for a hinted unit-stride store and for strides of 128 B,
-256 B, 4 KB and 64 KB, with the memory channels always ready and writes acknowledged in one cycle.
+256 B, 4 KB and 64 KB, with the memory channels always ready, writes acknowledged in one cycle and no lookup hitting.
+Each hit sends an invalidate, and ``vc_inv`` takes one a cycle.
 
 Ports
 -----
@@ -427,7 +430,8 @@ addresses, and ``cfg_awprot`` and ``cfg_arprot`` are not checked. Write strobes 
 registers. An access to an address not listed returns ``SLVERR`` (2) and reads 0, and every other access returns
 ``OKAY`` (0). The port handles one write and one read at a time, and a write's address and data may arrive in either
 order. Control fields reset with ``cfg_rst_n``. Counters count in the ``clk`` domain, reset with ``rst_n``, are 32 bits
-wide and wrap.
+wide and wrap. A counter read returns the count of events up to and including the ``clk`` edge at which its read
+address is taken.
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +455,7 @@ wide and wrap.
      - ``COUNTER_CLEAR``
      - WO
      - 0
-     - writing 1 to bit 0 clears every counter; reads 0
+     - writing 1 to bit 0 with ``cfg_wstrb[0]`` set clears every counter; reads 0
    * - 0x010
      - ``CACHE_INSTRUCTIONS``
      - RO
@@ -512,19 +516,20 @@ during which ``lsu_req_ready``, ``vc_fill_ready`` and ``vc_evict_ready`` stay lo
 
 Memory responses to requests issued before a core reset can still arrive after it. Each request carries a two-bit
 generation that steps at the end of every core reset, and a response of another generation is accepted and
-discarded. Only power-on clears the generation. A request must therefore be answered before four core resets have
-ended after it was sent.
+discarded. A request must therefore be answered before four core resets have ended after it was sent. Only power-on
+clears the generation, and the end of the core domain's reset that comes with power-on steps it, so the first
+requests after power-on carry generation 1.
 
 Writes sent before a core reset must also reach memory before anything accepted after it. A write is *in flight* from
 its ``mem_req`` transfer to the ``mem_rsp`` transfer of its acknowledgement, of any generation. The block counts the
 writes in flight across core resets, and only power-on clears the count. When a core reset ends with writes in flight,
 the block drains them. ``lsu_req_ready`` and ``vc_fill_ready`` stay low until every one of them has been acknowledged,
-also after the clear walk has ended. ``lsu_req_ready`` can be high again from the second ``clk`` edge after the transfer
-of the last acknowledgement. Memory must acknowledge every write it has taken, across core resets of the block too. A
-write that is never acknowledged keeps ``lsu_req_ready`` low until power-on. The count holds 2,048 writes in flight
-(eight stores of 256 elements), which the block never exceeds, so the drain sets no limit on the memory beyond that
-rule. Acknowledgements of the old generation are accepted from the first cycle after the core reset, counted, and
-otherwise discarded.
+also after the clear walk has ended. The first instruction after a drain can be taken at the third ``clk`` edge
+after the transfer of the last acknowledgement. Memory must acknowledge every write it has taken, across core resets
+of the block too. A write that is never acknowledged keeps ``lsu_req_ready`` low until power-on. The count holds
+2,048 writes in flight (eight stores of 256 elements), which the block never exceeds, so the drain sets no limit on
+the memory beyond that rule. Acknowledgements of the old generation are accepted from the first cycle after the core
+reset, counted, and otherwise discarded.
 
 **Register reset** (``cfg_rst_n``). ``CONTROL`` and ``STRIDE_THRESHOLD`` return to their reset values and the
 AXI4-Lite port drops any access in progress. Traffic on every other port goes on, and instructions classified while
@@ -538,7 +543,9 @@ block are outstanding at memory.
 **Power-on** (``por_n``). ``por_n`` resets both domains. While it is asserted, the divider's gate is held open so that
 both domains see clock edges while in reset, and the generation and the count of writes in flight are cleared. It
 must be held low across at least eight rising edges of ``clk``, with ``clk`` running, and asserted only while memory
-holds no request of the block. ``rst_n`` and ``cfg_rst_n`` may be released before, with or after it.
+holds no request of the block. ``rst_n`` and ``cfg_rst_n`` may be released before, with or after it. The LSU, the
+vector cache and the AXI4-Lite master must be in reset while ``por_n`` is low, because the block drops their
+instructions and accesses in progress without an answer and empties its copy of the cache tags.
 
 Latency and throughput
 ----------------------
@@ -556,6 +563,10 @@ in a fixed time and no ordering wait.
    * - ``request_latency``
      - edge of the ``lsu_req`` transfer
      - edge of the first ``mem_req`` transfer of the instruction
+     - 7 cycles
+   * - ``cache_request_latency``
+     - edge of the ``lsu_req`` transfer of a cache-path instruction
+     - edge of its ``vc_req`` transfer
      - 7 cycles
    * - ``return_latency``
      - edge of the ``mem_rsp`` transfer of the last element of a row

@@ -106,17 +106,20 @@ result. Both paths assume no contention, as the Interface section Latency and th
      - classification register
      - bypass decision, ordering check against the eight tracking entries, tracking entry and reorder slot allocation
    * - 2
-     - address register
-     - dispatch to the address generator, first address of each lane
+     - dispatch register
+     - dispatch to the address generator
    * - 3
+     - address register
+     - first address of each lane
+   * - 4
      - merge register
      - sector compare, fold or allocate
-   * - 4
+   * - 5
      - channel request register (east strip)
      - request id assembly, wire across the tag group
-   * - 5
+   * - 6
      - none
-     - memory takes the request: 5 cycles against a limit of 7
+     - memory takes the request: 6 cycles against a limit of 7
 
 .. list-table:: Return path, ``mem_rsp`` in to ``rf_wr`` out
    :header-rows: 1
@@ -146,11 +149,10 @@ result. Both paths assume no contention, as the Interface section Latency and th
      - none
      - register file takes the row: 6 cycles against a limit of 7
 
-The request path keeps two cycles in reserve. The boundary between the ingress units and the issue units lets the issue
-side register the dispatch before computing addresses, which moves the transfer to edge 6 at the latest and still
-leaves one cycle. The return path keeps one cycle, and that cycle is reserved for the 512-bit crossing. If the routed
-crossing does not fit in the bank-write stage, a register is added halfway along it and the return path becomes
-exactly 7.
+The request path keeps one cycle in reserve. The dispatch register lies on the boundary between the ingress units and
+the issue units, so that the address generator starts from a registered instruction. The return path keeps one cycle,
+and that cycle is reserved for the 512-bit crossing. If the routed crossing does not fit in the bank-write stage, a
+register is added halfway along it and the return path becomes exactly 7.
 
 Stores have no latency target. A store beat is handed to the store check at the same edge at which its writes enter
 the issue path, and its lookups then pass through the bank queue, the bank read, the compare in the tag channel and the
@@ -428,8 +430,8 @@ transfers hold every write sent before the reset. At that edge, the one at which
 cycle's registered transfers, is zero, which is the edge after the last acknowledgement's transfer. While it is
 high, the ingress holds ``lsu_req_ready`` low and the store check holds ``vc_fill_ready`` low, in the same way as
 during the clear walk. ``write_drain`` is low while the core domain is in reset, and a new core reset during a drain
-sets it again at its end. ``mem_rsp_ready`` is low only while the core domain is in reset, so old acknowledgements
-are taken from edge ``E + 1`` on.
+sets it again at its end. The reorder banks' write buffers are empty after a reset, so ``mem_rsp_ready`` is high when
+the domain leaves reset and old acknowledgements are taken from edge ``E + 1`` on.
 
 Modes and scan
 --------------
