@@ -274,6 +274,7 @@ for the cause of each class of sign-off miss. Each finding gives the run that sh
    * - P8
      - The placed count of about 87,000 instances was read as a miss of the planned cell count, and the locked
        ``cells`` ceiling as a restatement of it.
-     - The Specification's cell budget states the measured count by unit. The locked figure is a ceiling at twice
-       the planned estimate, and the two pending rows that misread it are removed.
+     - The Specification's cell budget states the measured count by unit. The locked ``cells`` figure is the planned
+       size of 50,000, whose 1.5 times the sign-off's size check applies to the synthesised cells, and the two pending
+       rows that misread it are removed.
      - Specification, Cell budget; README
