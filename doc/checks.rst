@@ -1,10 +1,11 @@
 Own checks
 ==========
 
-The block is signed off by the installed ``signoff`` command, which judges function, logic, layout and timing. Five
+The block is signed off by the installed ``signoff`` command, which judges function, logic, layout and timing. Six
 targets of the requirements lie outside what it measures: a four-state simulation in which no control output is
-unknown after reset, the Vt mix, the correlation of the per-layer RC table with extraction, the stage margins, and the
-utilisation after the clock tree with the tree's skew and insertion delay. The project checks these with its own
+unknown after reset, the Vt mix, a cell set that no stage widens beyond the technology set-up, the correlation of the
+per-layer RC table with extraction, the stage margins, and the utilisation after the clock tree with the tree's skew
+and insertion delay. The project checks these with its own
 scripts, run by the make targets of ``mk/checks.mk`` (listed in ``OWN_CHECK_TARGETS``), which ``make signoff`` runs
 after the flow. Two more guard the flow itself: the gate before detailed routing (``check-global-route``), which
 ``make route`` runs first, and the check of the hand-off views' timing (``check-view-timing``), which ``make signoff``
@@ -33,6 +34,13 @@ time-out is a failure and never a pass. The log of each check is in ``build/chec
      - share of SLVT cells, and the flavour of flops, latches, clock gates and ties
      - SLVT at most 32% of cells, those cells all LVT
      - ``6_final.odb``
+   * - ``check-cell-set``
+     - ``cell-set``
+     - calls that free a barred cell or set the don't-use list in the flow's scripts and settings, and barred cells in
+       each stage's database other than scan twins, clock gates, fill and taps
+     - none
+     - ``flow/scripts/*.tcl``, ``flow/config.mk``, the databases of every stage from ``1_synth.odb`` to
+       ``6_final.odb``, ``build/tech``
    * - ``check-rc-correlation``
      - ``rc-correlation``
      - global-route estimate of each routed net over 20 um against extraction, by main layer
@@ -40,9 +48,11 @@ time-out is a failure and never a pass. The log of each check is in ``build/chec
      - ``5_global_route_slow.spef``, ``6_final.spef``, ``6_final.odb``
    * - ``check-stage-margins``
      - ``stage-margins``
-     - extracted setup slack at SS of every endpoint that meets its global-route margin
+     - setup slack at SS on the detailed route's extraction, before the route ECO, of every endpoint that meets its
+       global-route margin
      - not negative
-     - ``5_global_route_slack.txt``, ``6_final.odb`` with its SDC and SPEF, ``build/tech/margins.tcl``
+     - ``5_global_route_slack.txt``, ``5_2_route_drt.odb`` with ``5_1_grt.sdc`` and ``5_2_route_drt.spef``,
+       ``build/tech/margins.tcl``
    * - ``check-clock-tree``
      - ``clock-tree``
      - utilisation after the clock tree and hold repair, and skew and insertion delay of ``clk`` and ``reg_clk`` at
@@ -70,10 +80,11 @@ time-out is a failure and never a pass. The log of each check is in ``build/chec
 
 The databases, reports and SPEF files are those of the flow in ``build/flow`` (``results`` and ``reports`` under
 ``asap7/vbe/base``). Each input can be given on the command line instead, for example ``make check-vt-mix
-VT_MIX_DB=path/to/other.odb``. The variables are ``RESET_PATCH``, ``VT_MIX_DB``, ``FINAL_DB``, ``FINAL_SDC``,
-``FINAL_SPEF``, ``GLOBAL_ROUTE_SPEF``, ``RC_TABLE``, ``GLOBAL_ROUTE_SLACK``, ``STAGE_MARGINS``, ``CLOCK_TREE_DB``,
-``CLOCK_TREE_SDC`` and ``CLOCK_TREE_SPEF``, and ``NET_WIRES`` and ``EXTRACTED_SLACK`` replace the step that derives them
-from the final database. The OpenROAD sessions use ``CHECK_THREADS`` threads, 2 unless set, and a check that runs longer
+VT_MIX_DB=path/to/other.odb``. The variables are ``RESET_PATCH``, ``VT_MIX_DB``, ``CELL_SET_DBS``,
+``CELL_SET_SCRIPTS``, ``FINAL_DB``, ``FINAL_SPEF``, ``ROUTED_DB``, ``ROUTED_SDC``, ``ROUTED_SPEF``,
+``GLOBAL_ROUTE_SPEF``, ``RC_TABLE``, ``GLOBAL_ROUTE_SLACK``, ``STAGE_MARGINS``, ``CLOCK_TREE_DB``, ``CLOCK_TREE_SDC``
+and ``CLOCK_TREE_SPEF``, and ``NET_WIRES`` and ``EXTRACTED_SLACK`` replace the step that derives them from the routed
+database. The OpenROAD sessions use ``CHECK_THREADS`` threads, 2 unless set, and a check that runs longer
 than ``CHECK_TIMEOUT`` seconds, 3600 unless set, is stopped and fails.
 
 Reset simulation
@@ -133,15 +144,29 @@ Stage margins
 
 ``flow/scripts/global_route_slack.tcl`` also writes the worst setup slack of every endpoint at SS (the flow's ``slow``
 corner), in ps, to ``reports/.../5_global_route_slack.txt``, from the global-route parasitics that the flow's repair
-used. ``flow/check/extracted_slack.tcl`` writes the same list from the final database, timed with the slow corner alone,
-the flow's final SDC and the final SPEF. Both come from ``flow/scripts/endpoint_slack.tcl``, and each file ends with a
+used. ``flow/check/extracted_slack.tcl`` writes the same list from the detailed route before the route ECO
+(``5_2_route_drt.odb``), timed with the slow corner alone, the global route's SDC and the route's own extraction
+(``5_2_route_drt.spef``), as the ECO times it, and names that database and SPEF in a line after its header. The ECO
+repairs setup on that extraction, so after it only an endpoint the ECO could not repair would show, and the list is
+never taken from a later database. Both lists come from ``flow/scripts/endpoint_slack.tcl``, and each file ends with a
 line ``# end``, so a list cut short fails. If the hook cannot write its list, the file holds the error and the check
 fails on it, while the flow goes on.
 
-``flow/check/stage_margins.py`` reads ``setup_margin(grt)`` from ``build/tech/margins.tcl``. Every endpoint whose
-global-route slack is at least that margin must have extracted setup slack of zero or more. An endpoint below the
+``flow/check/stage_margins.py`` reads ``setup_margin(grt)`` from ``build/tech/margins.tcl`` and fails a list that
+is not timed on ``5_2_route_drt.odb`` with ``5_2_route_drt.spef``. Every endpoint whose global-route slack is at
+least that margin must have setup slack of zero or more on the detailed route's extraction. An endpoint below the
 margin at global route is not judged. The log gives the spread of extracted minus global-route slack over all
 endpoints.
+
+Cell set
+--------
+
+``flow/check/cell_set.tcl`` reads ``dont_use.txt``, ``scan_map.txt`` and ``clock_cells.tcl`` of the set-up. In every
+flow script and in ``flow/config.mk`` it fails each line, comments aside, that calls ``unset_dont_use`` or assigns
+``DONT_USE_CELLS`` from anything but ``dont_use.txt``. It then reads the database of every stage and fails each cell
+whose master a don't-use entry matches. Scan twins and clock gates are instantiated by name from the set-up's own
+lists, and fill and tap cells are placed by the platform's physical steps, so these are counted apart and allowed. The
+gate that CI runs on the global placement also runs this check and its bad cases on that database.
 
 Clock tree and utilisation
 --------------------------
@@ -194,9 +219,22 @@ reason. Cases for the database checks are scripts that spoil a copy of the flow'
    * - ``rc_correlation_missing_net.spef``
      - a routed net left out of the extraction
      - ``has no extracted parasitics``
+   * - ``cell_set_database_delay_cell.tcl``
+     - one buffer swapped to the delay cell ``HB4xp67``
+     - ``HB4xp67_ASAP7_75t_L``
+   * - ``cell_set_script_hold_repair.tcl``
+     - a flow script whose hold repair frees the delay cells
+     - ``frees barred cells``
    * - ``stage_margins_negative.txt``
-     - an endpoint with 48 ps at global route and -3.2 ps after extraction
-     - ``1 of them with negative extracted setup slack``
+     - an endpoint with 48 ps at global route and -3.2 ps on the detailed route's extraction
+     - ``1 of them with negative setup slack on the detailed route``
+   * - ``stage_margins_repaired_by_eco.txt``
+     - an endpoint with 15 ps at global route and -5.0 ps on the detailed route's extraction, which the route ECO
+       repairs
+     - ``1 of them with negative setup slack on the detailed route``
+   * - ``stage_margins_after_eco.txt``
+     - the same endpoints timed after the route ECO, all positive
+     - ``not on the detailed route before the route ECO``
    * - ``stage_margins_bad_line.txt``
      - a slack with its unit attached
      - ``cannot be read``
@@ -222,6 +260,7 @@ reason. Cases for the database checks are scripts that spoil a copy of the flow'
      - the slow view written with the constraints' port drivers kept
      - ``setup or hold arcs over``
 
-The SPEF cases are compared with ``global_route_estimate.spef`` and ``routed_net_wires.tsv``, the slack cases with
+The database case of the cell set spoils ``5_1_grt.odb`` (``CELL_SET_CASE_DB``), and its script case is read as
+one more flow script beside the real ones. The SPEF cases are compared with ``global_route_estimate.spef`` and ``routed_net_wires.tsv``, the slack cases with
 ``global_route_slack.txt``, and the global-route cases with ``global_route_good_slow.txt`` and
 ``global_route_good_fast.txt``, all hand-written in ``tests/cases``.

@@ -1,5 +1,6 @@
 # own checks of the targets that sign-off does not measure
-OWN_CHECK_TARGETS := check-reset check-vt-mix check-rc-correlation check-stage-margins check-clock-tree check-cases
+OWN_CHECK_TARGETS := check-reset check-vt-mix check-cell-set check-rc-correlation check-stage-margins check-clock-tree \
+  check-cases
 
 CHECKS_BUILD := build/checks
 CHECK_DIR ?= $(CHECKS_BUILD)
@@ -40,6 +41,15 @@ check-vt-mix:
 	@$(VERDICT) vt-mix $(CHECK_DIR)/vt_mix.log $(CHECK_ORFS) RUN_SCRIPT=$(CURDIR)/flow/check/vt_mix.tcl \
 	  RUN_LOG_NAME_STEM=check_vt_mix VT_MIX_DB=$(abspath $(VT_MIX_DB))
 
+# no stage frees a cell that the technology set-up bars
+CELL_SET_DBS ?= $(addprefix $(FLOW_RESULTS)/,1_synth.odb 2_floorplan.odb 3_place.odb 4_cts.odb 5_1_grt.odb \
+  5_2_route_drt.odb 5_2_route.odb 6_final.odb)
+CELL_SET_SCRIPTS ?= $(sort $(wildcard flow/scripts/*.tcl)) flow/config.mk
+check-cell-set:
+	@$(VERDICT) cell-set $(CHECK_DIR)/cell_set.log $(CHECK_ORFS) RUN_SCRIPT=$(CURDIR)/flow/check/cell_set.tcl \
+	  RUN_LOG_NAME_STEM=check_cell_set CELL_SET_DBS="$(abspath $(CELL_SET_DBS))" \
+	  CELL_SET_SCRIPTS="$(abspath $(CELL_SET_SCRIPTS))"
+
 # estimated against extracted parasitics of each routed net over 20 um, by main layer
 check-rc-correlation:
 	@mkdir -p $(CHECK_DIR)
@@ -50,12 +60,17 @@ check-rc-correlation:
 	    $(RC_TABLE)"
 
 # endpoints that meet the global-route margin keep non-negative setup slack after extraction
+# The detailed route is timed on its own extraction before the route ECO, since the ECO repairs setup on that same
+# extraction and would hide every endpoint that the margin failed to cover.
+ROUTED_DB ?= $(FLOW_RESULTS)/5_2_route_drt.odb
+ROUTED_SDC ?= $(FLOW_RESULTS)/5_1_grt.sdc
+ROUTED_SPEF ?= $(FLOW_RESULTS)/5_2_route_drt.spef
 check-stage-margins:
 	@mkdir -p $(CHECK_DIR)
 	@$(VERDICT) stage-margins $(CHECK_DIR)/stage_margins.log bash -c "\
 	  $(if $(EXTRACTED_SLACK),true,$(CHECK_ORFS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/check/extracted_slack.tcl \
-	    RUN_LOG_NAME_STEM=check_extracted_slack FINAL_DB=$(abspath $(FINAL_DB)) FINAL_SDC=$(abspath $(FINAL_SDC)) \
-	    FINAL_SPEF=$(abspath $(FINAL_SPEF)) EXTRACTED_SLACK=$(abspath $(CHECK_DIR))/extracted_slack.txt) && \
+	    RUN_LOG_NAME_STEM=check_extracted_slack ROUTED_DB=$(abspath $(ROUTED_DB)) ROUTED_SDC=$(abspath $(ROUTED_SDC)) \
+	    ROUTED_SPEF=$(abspath $(ROUTED_SPEF)) EXTRACTED_SLACK=$(abspath $(CHECK_DIR))/extracted_slack.txt) && \
 	  python3 flow/check/stage_margins.py $(GLOBAL_ROUTE_SLACK) $(or $(EXTRACTED_SLACK),$(CHECK_DIR)/extracted_slack.txt) \
 	    $(STAGE_MARGINS)"
 
@@ -102,6 +117,9 @@ CLOCK_TREE_CASES = $(wildcard tests/cases/clock_tree_*.tcl)
 GATE_CASES = $(wildcard tests/cases/global_route_typical_*.txt)
 VIEW_TIMING_CASES = $(wildcard tests/cases/view_timing_*.tcl)
 IR_SHARE_CASES = $(wildcard tests/cases/ir_share_*.json)
+CELL_SET_DATABASE_CASES = $(wildcard tests/cases/cell_set_database_*.tcl)
+CELL_SET_SCRIPT_CASES = $(wildcard tests/cases/cell_set_script_*.tcl)
+CELL_SET_CASE_DB ?= $(FLOW_RESULTS)/3_place.odb
 
 # case FILE, check NAME, then the command that runs the check on the bad input
 define expect_failure
@@ -132,6 +150,7 @@ check-cases:
 	@for cases in "$(RESET_CASES)" "$(VT_MIX_CASES)" "$(RC_CASES)" "$(MARGIN_CASES)" "$(CLOCK_TREE_CASES)" "$(GATE_CASES)" "$(VIEW_TIMING_CASES)" "$(IR_SHARE_CASES)"; do \
 	  test -n "$$cases" || { echo "a check has no bad case in tests/cases"; exit 1; }; \
 	done
+	@$(MAKE) --no-print-directory cell-set-cases
 	@$(expect_failure); \
 	for file in $(RESET_CASES); do \
 	  expect_failure $$file reset-sim $(MAKE) --no-print-directory check-reset RESET_PATCH=$$file \
@@ -176,6 +195,24 @@ check-cases:
 	  spoil_database $$file $(CLOCK_TREE_DB) || exit 1; \
 	  expect_failure $$file clock-tree $(MAKE) --no-print-directory check-clock-tree \
 	    CLOCK_TREE_DB=$(CASES_BUILD)/$$(basename $$file .tcl).odb CHECK_DIR=$(CASES_BUILD)/$$(basename $$file .tcl) || exit 1; \
+	done
+
+# A database case spoils CELL_SET_CASE_DB, which is the placement's, ahead of any hold repair. A script case is read
+# alone beside that database.
+.PHONY: cell-set-cases
+cell-set-cases:
+	@mkdir -p $(CASES_BUILD)
+	@test -n "$(CELL_SET_DATABASE_CASES)" -a -n "$(CELL_SET_SCRIPT_CASES)" || { echo "the cell-set check lacks a bad case"; exit 1; }
+	@$(expect_failure); $(spoil_database); \
+	for file in $(CELL_SET_DATABASE_CASES); do \
+	  spoil_database $$file $(CELL_SET_CASE_DB) || exit 1; \
+	  expect_failure $$file cell-set $(MAKE) --no-print-directory check-cell-set \
+	    CELL_SET_DBS=$(CASES_BUILD)/$$(basename $$file .tcl).odb CHECK_DIR=$(CASES_BUILD)/$$(basename $$file .tcl) || exit 1; \
+	done
+	@$(expect_failure); \
+	for file in $(CELL_SET_SCRIPT_CASES); do \
+	  expect_failure $$file cell-set $(MAKE) --no-print-directory check-cell-set CELL_SET_DBS=$(CELL_SET_CASE_DB) \
+	    CELL_SET_SCRIPTS=$$file CHECK_DIR=$(CASES_BUILD)/$$(basename $$file .tcl) || exit 1; \
 	done
 
 # Liberty views against the final database's timing at each corner

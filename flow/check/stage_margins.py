@@ -18,6 +18,19 @@ def read_margin(path):
     return float(found[0])
 
 
+# The extracted slack must come from the detailed route before the route ECO, which repairs setup on it.
+ROUTED_SOURCE = ("5_2_route_drt.odb", "5_2_route_drt.spef")
+
+
+def read_source(path):
+    found = re.findall(r"^# timed on (\S+) with (\S+)$", open(path).read(), re.M)
+    if len(found) != 1:
+        fail(f"{path} names the database it was timed on {len(found)} times, not once")
+    if found[0] != ROUTED_SOURCE:
+        fail(f"{path} is timed on {found[0][0]} with {found[0][1]}, not on the detailed route before the route ECO "
+             f"({ROUTED_SOURCE[0]} with {ROUTED_SOURCE[1]})")
+
+
 def read_slack(path):
     try:
         lines = open(path).read().splitlines()
@@ -51,6 +64,7 @@ def read_slack(path):
 if len(sys.argv) != 4:
     fail("usage: stage_margins.py GLOBAL_ROUTE_SLACK EXTRACTED_SLACK MARGINS_TCL")
 routed, extracted, margin = read_slack(sys.argv[1]), read_slack(sys.argv[2]), read_margin(sys.argv[3])
+read_source(sys.argv[2])
 
 meeting = [endpoint for endpoint, value in routed.items() if value >= margin]
 missing = [endpoint for endpoint in meeting if endpoint not in extracted]
@@ -60,17 +74,19 @@ if missing:
 losing = sorted((extracted[endpoint], endpoint) for endpoint in meeting if extracted[endpoint] < 0)
 shifts = sorted(extracted[endpoint] - routed[endpoint] for endpoint in routed if endpoint in extracted)
 for value, endpoint in losing:
-    print(f"negative after extraction: {endpoint} global route {routed[endpoint]:.1f} ps, extracted {value:.1f} ps")
-print(f"{len(routed)} endpoints at global route, {len(extracted)} after extraction, {len(shifts)} in both")
+    print(f"negative on the detailed route's extraction: {endpoint} global route {routed[endpoint]:.1f} ps, "
+          f"extracted {value:.1f} ps")
+print(f"{len(routed)} endpoints at global route, {len(extracted)} on the detailed route's extraction, "
+      f"{len(shifts)} in both")
 if shifts:
     print(f"extracted minus global-route slack: least {shifts[0]:.1f} ps, median {shifts[len(shifts) // 2]:.1f} ps, "
           f"most {shifts[-1]:.1f} ps")
 
 figure = (f"{len(meeting)} of {len(routed)} endpoints meet the global-route margin of {margin:g} ps, "
-          f"{len(losing)} of them with negative extracted setup slack")
+          f"{len(losing)} of them with negative setup slack on the detailed route's extraction")
 if losing:
     fail(f"{figure}, worst {losing[0][1]} at {losing[0][0]:.1f} ps")
 if not meeting:
     fail(f"{figure}: nothing to judge")
-print(f"PASS stage-margins: {figure}, least extracted slack among them "
+print(f"PASS stage-margins: {figure}, least slack there among them "
       f"{min(extracted[endpoint] for endpoint in meeting):.1f} ps")
