@@ -173,6 +173,9 @@ flow-ci-place: floorplan
 # copy of the global placement legalised by detailed_placement and the detailed placement hook, because
 # check_placement and the halo check need every cell on a site with its supplies connected.
 CI_DB := $(FLOW_CHECKS)/ci_place.odb
+# The cell-set check reads the scripts of the stages that CI runs, up to the global placement.
+CI_CELL_SET_SCRIPTS := $(addprefix flow/scripts/,synth.tcl scan.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl \
+  scan_stitch.tcl detail_place.tcl) flow/config.mk
 CI_THREADS ?= 2
 flow-ci: flow-ci-place
 	@if tclsh flow/check/ci_report.tcl tests/cases/ci_report_unmatched.log; then \
@@ -183,6 +186,9 @@ flow-ci: flow-ci-place
 	  detailed_placement 'source $$::env(POST_DETAIL_PLACE_TCL)' 'write_db $(CURDIR)/$(CI_DB)' > $(FLOW_CHECKS)/ci_place.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(FLOW_CHECKS)/ci_place.tcl RUN_LOG_NAME_STEM=ci_place \
 	  > $(FLOW_CHECKS)/ci_place.log 2>&1 && test -f $(CI_DB) || { cat $(FLOW_CHECKS)/ci_place.log; exit 1; }
+	@$(MAKE) --no-print-directory check-cell-set CELL_SET_DBS=$(CI_DB) CELL_SET_SCRIPTS="$(CI_CELL_SET_SCRIPTS)" \
+	  CHECK_DIR=$(FLOW_CHECKS)/cell_set
+	@$(MAKE) --no-print-directory cell-set-cases CELL_SET_CASE_DB=$(CI_DB)
 	@$(MAKE) --no-print-directory flow-check FLOORPLAN_DB=$(CI_DB) > $(FLOW_CHECKS)/flow_check.log 2>&1 & floorplan=$$!; \
 	for mode in func shift; do \
 	  $(ORFS) NUM_CORES=$(CI_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/check/ci.tcl RUN_LOG_NAME_STEM=ci_$$mode \
