@@ -95,7 +95,8 @@ Technology set-up
 
 ``flow/tech/generate.tcl`` reads the installed kit and writes the set-up into ``build/tech``. It stops with an error
 naming the file when a kit file it needs is missing or holds less than it expects. The set-up only removes cells from
-the platform's choice and never frees a cell that the platform bars. The chip's other blocks take it unchanged.
+the platform's choice and never frees a cell that the platform bars. The chip's other blocks take it unchanged. The
+flow's hold repairs free the barred delay cells, as the clock tree section says.
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +416,10 @@ Both hold repairs, this one and the one before global routing, may use the LVT d
 about three ``BUFx2`` delays at FF in one cell. With buffers alone the fifth pass added 8,053 hold buffers before global
 routing and the router could not remove the overflow; with the delay cells the sixth pass needed 1,947 in the tree
 step and 252 before global routing, and routed without overflow (run record 13). A delay cell can be too slow for a
-path's setup margin where a buffer is not, so a few endpoints stay short (RSZ-0064) and are left to the ECO.
+path's setup margin where a buffer is not, so a few endpoints stay short (RSZ-0064) and are left to the ECO. Freeing
+the delay cells breaks the rule that the block is built with the handed-over set-up, and ``make check-cell-set`` fails
+on both scripts. With buffers alone, the tree step inserted 7,451 hold buffers and the repair before global routing
+4,543 more, and the global route had not removed its overflow after 30 extra iterations (run record 22).
 ``reports/.../4_cts_repair.rpt`` gives the worst and total slack of both checks at each corner after the repair. The
 hold buffers on the macro inputs (about 50 ps of hold at every corner) fit in the floorplan's allowance of five buffers
 on each driven macro input.
@@ -529,7 +533,8 @@ Sign-off run
 ``make signoff`` builds the flow to GDS and the views, runs ``signoff run signoff/vbe.toml`` into
 ``build/signoff/full`` with every group in both modes, and then each of the project's own checks named in
 ``OWN_CHECKS`` in ``mk/flow.mk``: ``check-reset`` (four-state reset simulation), ``check-vt-mix``,
-``check-rc-correlation``, ``check-stage-margins``, ``check-clock-tree`` (skew and insertion delay) and
+``check-cell-set``, ``check-rc-correlation``, ``check-stage-margins``, ``check-clock-tree`` (skew and insertion
+delay) and
 ``check-scan-shift``. Each is a make target that fails when its target is missed or when it cannot run, so a check not
 yet written fails. A failing step does not stop the later ones. The run prints one ``PASS`` or ``FAIL`` line for each
 step into ``build/signoff/verdicts.txt`` and exits non-zero if any failed. Only ``SIGNOFF PASS`` counts as a pass of the

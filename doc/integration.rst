@@ -690,7 +690,8 @@ cells or tightens values. The views carry it in ``setup/`` exactly as the run re
    * - file
      - content
    * - ``dont_use.txt``
-     - cells that no stage may use, the platform's own list included
+     - cells that synthesis and repair may not choose, the platform's own list included; the scan twins and clock
+       gates it bars are instantiated by name from ``scan_map.txt`` and ``clock_cells.tcl``
    * - ``scan_map.txt``
      - each flop's scan twin
    * - ``clock_cells.tcl``
@@ -702,13 +703,18 @@ cells or tightens values. The views carry it in ``setup/`` exactly as the run re
    * - ``rc_correlation.log``, ``stage_margins.log``
      - this run's correlation of the RC table with extraction and its stage-margin check
 
+The block's hold repairs do not keep to ``dont_use.txt``. The repairs in the clock-tree step, ahead of the global
+router and at global route free the LVT delay cells ``HB1xp67`` to ``HB4xp67`` for their own run, since with buffers
+alone the hold buffers leave the global route with an overflow. A next block that takes the set-up unchanged cannot
+use these cells, and this is listed among the open items.
+
 A next block takes the five set-up files unchanged and edits none of them. A flow that regenerates the set-up from
 the installed kit, as ``make tech`` does here, compares its files with the handed ones before it builds, and a
 difference means that its kit is not the one this block was built with, so the handed files are the ones to use.
 The eleventh pass's files hold no such comparison. The last one, ``make tech`` at commit 6133f89 on this machine,
-matched the sixth pass's set-up, whose stage margins have since been refit. The eleventh pass's stage-margin check
-passes, since all 27,890 endpoints meet the global-route margin of 12 ps and keep non-negative setup slack after
-extraction, the least being 10.4 ps. The correlation log shows that the RC table does not yet meet its target on this
+matched the sixth pass's set-up, whose stage margins have since been refit. The stage-margin check compares each
+endpoint's global-route slack with its slack on the detailed route's own extraction, before the route ECO, and its
+log goes with the views. The correlation log shows that the RC table does not yet meet its target on this
 block (see the open items), so a next block inherits that miss with the set-up.
 
 Open items

@@ -49,7 +49,8 @@ which `runs/signoff.csv` was recorded. "CI" is `bash .ci/run` on a clean clone w
 | detailed routing | no violation | 0, 888.0 mm, 68 minutes at 12 threads beside scratch runs | pass 11 | met |
 | route ECO | route under 20 minutes, setup after it within 5 ps of the figure before it | 15.8 minutes, 10.4 ps after against 10.5 ps before | pass 11 | met |
 | RC correlation | 90% of nets over 20 um within 12% | 25.4% (M2) to 60.6% (M5) | pass 11 | missed by three attempts |
-| stage margins | no endpoint that meets its margin fails after extraction | none of 27,890, least 10.4 ps | pass 11 | met |
+| stage margins | no endpoint that meets its margin fails on the detailed route's extraction before the route ECO | pass 11 was judged after the ECO's repair, which proves nothing; not yet judged before it | pass 11 | open |
+| cell set | no stage frees a cell that the set-up bars | the hold repairs free the `HB` delay cells; with buffers alone the global route keeps an overflow (run record 22) | scratch | missed |
 | block's share of the IR drop | 1% (Specification, Power) | 1.81% (12.6 mV) on VDD | pass 11 | open |
 | Liberty views against the database | 10 ps | 1,971 clock-to-output arcs over, worst -76.7 ps at SS (`vc_inv_line[4]`) | pass 11 | open |
 | Vt mix | SLVT at most 32% | 1.39% of 80,824 cells | pass 11 | met |
