@@ -48,3 +48,6 @@ scratch-grid-buffers,ca480c8,8,scratch as above without the spacing rule: global
 scratch-grid,ca480c8,8,scratch from synthesis with M5 and M6 straps at 2.7 um alone: no overflow; gate failed on setup 5.5 ps against 12 ps,68528,,53,5.5,0,9.6,0,,21_grid_output_buffers_spacing.rst
 scratch-buffers,ca480c8,8,scratch from synthesis with output buffers moved within 5 um of their pins after the placement's repair: no overflow; gate failed on setup -0.8 ps and 20 slew violations,68528,,53,-0.8,,8.6,0,,21_grid_output_buffers_spacing.rst
 scratch-buffers-before-repair,ca480c8,8,scratch from synthesis with output buffers moved before the placement's repair: no overflow; gate passed (setup 14.8 ps; hold 16.8 / 10.8 / 8.5 ps; clock-pin slew 39.6 ps TT; port skew 36.8 ps SS); slow view 1775 arcs over 10 ps (0 on the west edge),68528,,53,14.8,0,8.5,0,,21_grid_output_buffers_spacing.rst
+scratch-hold-buffers,07dbc14,8,scratch from synthesis with the delay cells left barred: 7451 and 4543 hold buffers; global route overflow after 30 extra iterations,,87225,,,,,overflow,,22_hold_without_delay_cells.rst
+scratch-hold-margin5,07dbc14,8,scratch from the first's placement with HOLD_SLACK_MARGIN 5: 5084 and 2784 hold buffers; 2247 gcells over after 10 extra iterations and 3171 after 25,,83099,,,,,3171,,22_hold_without_delay_cells.rst
+scratch-hold-pin-layers,07dbc14,8,scratch from the second's tree with GRT_PIN_LAYER_ADJUSTMENTS M2 0.35 M3 0.25: 1864 gcells over after 10 extra iterations and 2849 after 25,,83099,,,,,2849,,22_hold_without_delay_cells.rst
