@@ -419,7 +419,8 @@ step and 252 before global routing, and routed without overflow (run record 13).
 path's setup margin where a buffer is not, so a few endpoints stay short (RSZ-0064) and are left to the ECO. Freeing
 the delay cells breaks the rule that the block is built with the handed-over set-up, and ``make check-cell-set`` fails
 on both scripts. With buffers alone, the tree step inserted 7,451 hold buffers and the repair before global routing
-4,543 more, and the global route had not removed its overflow after 30 extra iterations (run record 22).
+4,543 more, and the global route had not removed its overflow after 30 extra iterations (run record 22). The route
+ECO frees no cell, but its sizing moves a few delay cells to other barred sizes of their family (run record 23).
 ``reports/.../4_cts_repair.rpt`` gives the worst and total slack of both checks at each corner after the repair. The
 hold buffers on the macro inputs (about 50 ps of hold at every corner) fit in the floorplan's allowance of five buffers
 on each driven macro input.

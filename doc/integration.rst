@@ -12,7 +12,8 @@ Every figure on this page comes from the eleventh pass, the closing run, ``make 
 at commit ca480c8 (run record 20). ``make signoff`` wrote the views that this page describes itself, M8 supply pins,
 AXI4-Lite arcs, pin map and technology set-up included. Its sign-off run gave SIGNOFF PASS, but the block is not
 signed off (see the open items). Each figure is taken from the file named in the table below, in that run's build
-folder.
+folder. The twelfth pass, ``make signoff`` from an empty build folder at commit 325fab1 (run record 23), repeated the
+same layout and sign-off record with the project's later checks, and the counts of delay cells come from it.
 
 .. list-table:: Sources of the figures
    :header-rows: 1
@@ -705,7 +706,8 @@ cells or tightens values. The views carry it in ``setup/`` exactly as the run re
 
 The block's hold repairs do not keep to ``dont_use.txt``. The repairs in the clock-tree step, ahead of the global
 router and at global route free the LVT delay cells ``HB1xp67`` to ``HB4xp67`` for their own run, since with buffers
-alone the hold buffers leave the global route with an overflow. A next block that takes the set-up unchanged cannot
+alone the hold buffers leave the global route with an overflow. The route ECO's sizing then moves a few of them to
+other barred sizes, so the final database holds 5,405 ``HB4xp67`` and eight ``HB1xp67``, three of them SLVT. A next block that takes the set-up unchanged cannot
 use these cells, and this is listed among the open items.
 
 A next block takes the five set-up files unchanged and edits none of them. A flow that regenerates the set-up from

@@ -808,7 +808,8 @@ negative. Scan insertion and clock gating instantiate the scan twins of the scan
 list by name, although the platform's ``SDF*`` and ``ICG*`` patterns bar them from synthesis and repair. The flow
 frees one group of barred cells. Both hold repairs before routing, in the clock-tree step and ahead of the global
 router, and the hold repair at global route free the LVT delay cells ``HB1xp67`` to ``HB4xp67``, which the
-platform's ``*xp*`` pattern bars, for that repair alone. With buffers alone, the hold buffers of those repairs leave
+platform's ``*xp*`` pattern bars, for that repair alone. The route ECO frees none, but its sizing moves a few of
+them to other barred sizes of the same family. With buffers alone, the hold buffers of those repairs leave
 the global route with an overflow that it does not remove. This is a miss of the rule that the flow builds the block
 with the handed-over set-up alone, and the project's cell-set check fails on it. The per-layer RC table is held to its target on every full run. For routed nets over 20 um, the estimated
 capacitance and resistance are within 12% of extraction for 90% of the nets in each group of nets by main layer. Later

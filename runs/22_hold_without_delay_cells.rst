@@ -12,8 +12,9 @@ Cause
 
 The first scratch run is main at commit 07dbc14 with the two ``unset_dont_use`` calls of each script removed, run
 from an empty build folder at 12 threads. Its tree step found 4,321 hold endpoints at placement estimates and
-inserted 7,451 ``BUFx2`` buffers, against 594 cells, mostly delay cells, in the twelfth pass (run record 23) on the
-same netlist and tree:
+inserted 7,451 ``BUFx2`` buffers. In the twelfth pass (run record 23), on the same netlist and tree with the delay
+cells freed, the same repair reported 594 hold buffers, while its database holds 5,246 ``HB4xp67`` cells. How the
+repair's count relates to the cells it placed was not traced:
 
 .. code-block:: text
 
@@ -57,8 +58,8 @@ hold buffers' short nets lie on those layers. It reused the second attempt's tre
      - first, buffers
      - second, margin 5 ps
      - third, margin 5 ps and pin layers
-   * - hold cells, tree step
-     - 594
+   * - hold buffers reported by the tree step
+     - 594 (5,246 ``HB4xp67`` in its database)
      - 7,451
      - 5,084
      - as the second

@@ -75,7 +75,7 @@ foreach path $::env(CELL_SET_DBS) {
   }
   set found [lmap {name count} $counts {string cat "$count $name"}]
   puts "[file tail $path]: $total instances, $structural scan twins and clock gates,\
-    [llength $found] barred cells otherwise[expr {[llength $found] ? ": [join $found {, }]" : ""}]"
+    [llength $found] barred masters otherwise[expr {[llength $found] ? ": [join $found {, }]" : ""}]"
   if {[llength $found]} { lappend strays "[file tail $path] holds [join $found {, }]" }
   odb::dbDatabase_destroy $db
 }

@@ -12,22 +12,25 @@ one flat level in ASAP7 at 940 ps (1.064 GHz) at the slow corner, with 12 SRAM m
 The picture is the routed design of the eleventh pass (run record 20), M2 to M7: the reorder banks as two columns in
 the south-west, the shadow-tag banks as two stacked pairs in the east.
 
-**Status: SIGNOFF PASS from an empty build folder at commit ca480c8, but not released.** The closing run is the
-eleventh pass, `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` on a clean checkout of commit ca480c8, which took
-3 hours 5 minutes (run record 20):
+**Status: SIGNOFF PASS from an empty build folder at commit 325fab1, but not released.** The latest full run is the
+twelfth pass, `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` on a clean checkout of commit 325fab1, which took
+3 hours 13 minutes (run record 23):
 
     SIGNOFF PASS vbe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-`record` is not applicable because the run wrote `runs/signoff.csv`, which is committed as it came. Three of the
-project's own checks fail on the same run: RC correlation, the block's share of the IR drop, and the Liberty views'
-clock-to-output arcs. A release run admits nothing open, so none was made and there is no release tag. The commits
-after ca480c8 change comments, documents and run records only, so the flow and its results are those of ca480c8.
+`record` is not applicable because the run wrote `runs/signoff.csv`, which came out byte for byte as the eleventh
+pass's (commit ca480c8, run record 20): the flow is the same, and the twelfth pass reproduced its layout and figures
+with the project's changed checks. Four of the project's own checks fail on it: the cell set, RC correlation, the
+block's share of the IR drop, and the Liberty views' clock-to-output arcs. A release run admits nothing open, so none
+was made and there is no release tag. The commits after 325fab1 change run records, documents, the pending list and
+the wording of one check's log line, not the flow.
 
 ## Targets and results
 
-"pass 11" is the eleventh pass, `make signoff` from an empty build folder at commit ca480c8 (run record 20), from
-which `runs/signoff.csv` was recorded. "CI" is `bash .ci/run` on a clean clone with an empty HOME, which gave
-"4 passed, 0 failed" on commits ec31b9b and 6bb04dc. The commit after 6bb04dc changes this README only.
+"pass 12" is the twelfth pass, `make signoff` from an empty build folder at commit 325fab1 (run record 23), and
+"pass 11" the eleventh, at commit ca480c8 (run record 20), whose figures pass 12 repeated exactly (the same
+`runs/signoff.csv`, route iterations, route ECO and own-check figures). "CI" is `bash .ci/run` on a clean clone with
+an empty HOME, which gave "4 passed, 0 failed" on commit 325fab1.
 
 | target | limit | result | run | state |
 |---|---|---|---|---|
@@ -49,14 +52,14 @@ which `runs/signoff.csv` was recorded. "CI" is `bash .ci/run` on a clean clone w
 | detailed routing | no violation | 0, 888.0 mm, 68 minutes at 12 threads beside scratch runs | pass 11 | met |
 | route ECO | route under 20 minutes, setup after it within 5 ps of the figure before it | 15.8 minutes, 10.4 ps after against 10.5 ps before | pass 11 | met |
 | RC correlation | 90% of nets over 20 um within 12% | 25.4% (M2) to 60.6% (M5) | pass 11 | missed by three attempts |
-| stage margins | no endpoint that meets its margin fails on the detailed route's extraction before the route ECO | pass 11 was judged after the ECO's repair, which proves nothing; not yet judged before it | pass 11 | open |
-| cell set | no stage frees a cell that the set-up bars | the hold repairs free the `HB` delay cells; with buffers alone the global route keeps an overflow (run record 22) | scratch | missed |
+| stage margins | no endpoint that meets its margin fails on the detailed route's extraction before the route ECO | none of 27,890, least 8.0 ps before the ECO | pass 12 | met |
+| cell set (`make check-cell-set`) | no stage frees a cell that the set-up bars | the hold repairs free the `HB` delay cells: 5,405 `HB4xp67` and 8 `HB1xp67` in the final database | pass 12 | missed by three attempts |
 | block's share of the IR drop | 1% (Specification, Power) | 1.81% (12.6 mV) on VDD | pass 11 | open |
 | Liberty views against the database | 10 ps | 1,971 clock-to-output arcs over, worst -76.7 ps at SS (`vc_inv_line[4]`) | pass 11 | open |
 | Vt mix | SLVT at most 32% | 1.39% of 80,824 cells | pass 11 | met |
 | four-state reset simulation, scan shift simulation | no unknown control output; every chain | passed; 8 chains of 1,504 to 1,505 flops | pass 11 | met |
-| CI time | about 20 minutes | 8 minutes 42 seconds alone at 6bb04dc; 14 minutes 23 seconds at ec31b9b beside two scratch runs of the flow at 14 threads | CI | met |
-| `make signoff` from an empty build folder | one run within 5.5 hours | 3 hours 5 minutes, SIGNOFF PASS | pass 11 | met |
+| CI time | about 20 minutes | 12 minutes 49 seconds at 325fab1 beside the twelfth pass and a scratch run | CI | met |
+| `make signoff` from an empty build folder | one run within 5.5 hours | 3 hours 13 minutes, SIGNOFF PASS, beside scratch runs | pass 12 | met |
 
 ## Closed and open
 
@@ -67,6 +70,13 @@ with its bad cases. Timing in both modes, design rules, the clock tree, the rout
 and sign-off passes, on one `make signoff` from an empty build folder.
 
 Open, each in `signoff/pending` with its figure and cause:
+
+- The cell set (`cell_set`). The hold repairs in the clock-tree step and before and at global routing free the LVT
+  delay cells `HB1xp67` to `HB4xp67`, which the handed-over `dont_use.txt` bars, and the route ECO's sizing moves a
+  few of them to other barred sizes. With buffers alone the hold chains of the 1,024 `mem_rsp_data` bits overflow the
+  global route in the south-east corner where those pins enter. Three attempts (buffers alone, a 5 ps hold margin
+  before routing, and that margin with more M2 and M3 capacity) each left an overflow after 30 extra iterations
+  (run record 22), so hold is closed with the delay cells and `make check-cell-set` fails.
 
 - RC correlation (`rc_correlation`). The per-layer table with assumed track shares (run record 14) and the table refit
   on extraction (run records 16 and 18) leave 25% to 61% of the nets within 12%, since the coupling to neighbours
@@ -81,6 +91,11 @@ Open, each in `signoff/pending` with its figure and cause:
   its pin, and the placer leaves 409 output buffers more than 20 um from their pins. Moved to within 5 um of their
   pins, the buffers remove every negative difference at global route and the west edge passes, but an error of up to
   +17.3 ps that grows with the port load remains on the east edge and has not been traced (run record 21).
+
+Found while reading the RTL and not yet changed in the documents: the Specification (Store check) says that a
+store's writes do not wait for its invalidates, but a lookup that hits keeps its beat until the invalidate is taken,
+so store beats stall behind invalidates; and the Specification's Resets table lists `mem_rsp_ready` as low only in
+reset, although a full reorder-bank write buffer also drops it.
 
 On this machine a detailed route takes about 55 minutes at 12 threads and up to 35 GB, so one runs at a time.
 
@@ -97,7 +112,7 @@ Debian's `rumur` for `make model`.
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow by stage into `build/flow`, each stage redone when its inputs' content changes; `route` starts only if `check-global-route` passes |
 | `make views` | the hand-off views and the technology set-up in `build/views` |
 | `make signoff` | everything to GDS, the full `signoff run`, the project's own checks, the views and their timing check, with a verdict list in `build/signoff/verdicts.txt` and stage times in `build/flow/stage_times.txt` |
-| `make check-reset`, `check-vt-mix`, `check-rc-correlation`, `check-stage-margins`, `check-clock-tree`, `check-global-route`, `check-view-timing`, `check-scan-shift`, `flow-check`, `check-cases` | the project's own checks and their bad cases (`doc/checks.rst`) |
+| `make check-reset`, `check-vt-mix`, `check-cell-set`, `check-rc-correlation`, `check-stage-margins`, `check-clock-tree`, `check-global-route`, `check-view-timing`, `check-scan-shift`, `flow-check`, `check-cases` | the project's own checks and their bad cases (`doc/checks.rst`) |
 | `make model` | both Murphi models and their fault runs |
 
 `build/` may be a link to a folder outside the checkout. `make` rebuilds every result from committed files.
