@@ -211,10 +211,11 @@ for the cause of each class of sign-off miss. Each finding gives the run that sh
        measured shift from that stage's estimate to extraction.
      - run record 16 (refit); run record 17: the eighth pass's shift from global route to extraction has a 99th
        percentile of 11.3 ps against 40.0, the margins are refit from it (placement 92, tree 21, global route 12 ps),
-       and ``make check-stage-margins`` passes on its routed database; run record 19: on the tenth pass's final
-       database no endpoint of 27,890 that meets the global-route margin fails after extraction (least 9.0 ps); run
-       record 20: on the eleventh pass likewise (least 10.4 ps), while ``make check-rc-correlation`` puts 25.4% (M2)
-       to 60.6% (M5) of the nets within 12%; run record 21: the third attempt, double spacing on one long net in
+       and ``make check-stage-margins`` passes on its routed database; run record 23: timed on the detailed
+       route's extraction before the route ECO, no endpoint of 27,890 that meets the global-route margin has negative
+       slack on the twelfth pass (least 8.0 ps), while the figures of run records 19 and 20 (least 9.0 and 10.4 ps)
+       were read after the ECO's repair and prove nothing of the margin; run record 20:
+       ``make check-rc-correlation`` puts 25.4% (M2) to 60.6% (M5) of the nets within 12%; run record 21: the third attempt, double spacing on one long net in
        eight, overflowed the global route, so the target stays missed by three attempts in ``signoff/pending``
        (``rc_correlation``)
    * - P2
