@@ -30,7 +30,8 @@ the wording of one check's log line, not the flow.
 "pass 12" is the twelfth pass, `make signoff` from an empty build folder at commit 325fab1 (run record 23), and
 "pass 11" the eleventh, at commit ca480c8 (run record 20), whose figures pass 12 repeated exactly (the same
 `runs/signoff.csv`, route iterations, route ECO and own-check figures). "CI" is `bash .ci/run` on a clean clone with
-an empty HOME, which gave "4 passed, 0 failed" on commit 325fab1.
+an empty HOME, which gave "4 passed, 0 failed" on commits 325fab1 and c2abe06; the commits after c2abe06 change
+documents only.
 
 | target | limit | result | run | state |
 |---|---|---|---|---|
@@ -58,7 +59,7 @@ an empty HOME, which gave "4 passed, 0 failed" on commit 325fab1.
 | Liberty views against the database | 10 ps | 1,971 clock-to-output arcs over, worst -76.7 ps at SS (`vc_inv_line[4]`) | pass 11 | open |
 | Vt mix | SLVT at most 32% | 1.39% of 80,824 cells | pass 11 | met |
 | four-state reset simulation, scan shift simulation | no unknown control output; every chain | passed; 8 chains of 1,504 to 1,505 flops | pass 11 | met |
-| CI time | about 20 minutes | 12 minutes 49 seconds at 325fab1 beside the twelfth pass and a scratch run | CI | met |
+| CI time | about 20 minutes | 9 minutes 24 seconds alone at c2abe06; 12 minutes 49 seconds at 325fab1 beside the twelfth pass and a scratch run | CI | met |
 | `make signoff` from an empty build folder | one run within 5.5 hours | 3 hours 13 minutes, SIGNOFF PASS, beside scratch runs | pass 12 | met |
 
 ## Closed and open
