@@ -723,7 +723,7 @@ Open items
 ----------
 
 The eleventh pass ran the route ECO with the fix of commit 1776b2d, and its sign-off run gave SIGNOFF PASS with setup
-at SS of 10.4 ps and hold at FF of 5.8 ps. The block is not signed off, because three of the project's own checks fail
+at SS of 10.4 ps and hold at FF of 5.8 ps. The block is not signed off, because four of the project's own checks fail
 on that run. Each of them stays open under its key in ``signoff/pending``.
 
 .. list-table:: Open items, eleventh pass
@@ -743,3 +743,7 @@ on that run. Each of them stays open under its key in ``signoff/pending``.
      - 1,971 of 9,162 arcs over 10 ps at the three corners, largest -76.7 ps at SS on ``vc_inv_line[4]`` (``make
        check-view-timing``)
      - ``view_timing``
+   * - Cell set
+     - 5,405 ``HB4xp67`` and eight ``HB1xp67`` delay cells, barred by ``dont_use.txt``, in the final database
+       (``make check-cell-set``)
+     - ``cell_set``

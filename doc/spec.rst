@@ -234,7 +234,9 @@ Lanes of one beat that address the same row of the same bank share one read. One
 queue for each bank (the first version, with four queues of four lookups, came to 3,839 flops) and keeps the order that
 the Protocol section requires within each bank. The four-way compare of each pair of banks sits in the pair's own pin
 channel, so about 100 signals leave each bank instead of its 267 signal pins. A hit queues the line for ``vc_inv``, and
-repeats of a line still waiting are sent once. A store's writes do not wait for its invalidates.
+repeats of a line still waiting are sent once. A beat's writes do not wait for its own invalidates, but a beat whose
+lookup hits stays in the lookup buffer until its invalidate is taken, so later beats and their writes wait while the
+buffer is full.
 
 .. list-table:: Tag reads of one beat, base 0
    :header-rows: 1
@@ -375,7 +377,7 @@ output is low from the next edge.
 
    * - ports
      - logic behind them
-     - ready low while
+     - ready low because of a reset while
    * - ``lsu_req_ready``, ``vc_fill_ready``
      - core domain
      - the core domain is in reset, until the clear walk ends, and while ``write_drain`` is high

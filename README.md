@@ -93,11 +93,6 @@ Open, each in `signoff/pending` with its figure and cause:
   pins, the buffers remove every negative difference at global route and the west edge passes, but an error of up to
   +17.3 ps that grows with the port load remains on the east edge and has not been traced (run record 21).
 
-Found while reading the RTL and not yet changed in the documents: the Specification (Store check) says that a
-store's writes do not wait for its invalidates, but a lookup that hits keeps its beat until the invalidate is taken,
-so store beats stall behind invalidates; and the Specification's Resets table lists `mem_rsp_ready` as low only in
-reset, although a full reorder-bank write buffer also drops it.
-
 On this machine a detailed route takes about 55 minutes at 12 threads and up to 35 GB, so one runs at a time.
 
 ## Using it
